@@ -1,0 +1,381 @@
+Rossano-BF interface
+====================
+
+This is what you see at the ports and registers of ``rossano_bf`` and of the
+partition ``beam_partition``. The function behind them is given in the design
+plan. All ports are synchronous to the rising edge of ``clk`` except
+``rst_n``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 138.24 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Asynchronous reset, active low, at least 4 cycles
+   * - ``pdm_data``
+     - in
+     - 32
+     - PDM bits, microphone i on bit i
+   * - ``pdm_strobe``
+     - in
+     - 1
+     - High for one cycle when ``pdm_data`` holds new bits
+   * - ``lobe_valid``
+     - out
+     - 1
+     - Output word available
+   * - ``lobe_ready``
+     - in
+     - 1
+     - Receiver takes the word
+   * - ``lobe_data``
+     - out
+     - 24
+     - Lobe sample or peak word
+   * - ``lobe_tag``
+     - out
+     - 3
+     - 0 to 3 lobe, 4 peak direction, 5 peak power
+   * - ``reg_req``
+     - in
+     - 1
+     - Register request
+   * - ``reg_ack``
+     - out
+     - 1
+     - Register acknowledge, one cycle per request
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 16
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: reset from the port, clock gates open under ``scan_en``
+   * - ``scan_in``
+     - in
+     - 18
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 18
+     - Scan chain outputs
+
+PDM input
+---------
+
+``pdm_data`` is taken in each cycle in which ``pdm_strobe`` is high. Strobes
+must be at least 35 cycles apart at 4 lanes (25 at 3 lanes, 36 at 5) for every
+sample to be formed. A shorter interval is allowed, and the sample starts that
+come too early are dropped as overruns, counted in ``OVERRUN_COUNT``. The
+register port keeps working at any strobe interval.
+
+Lobe output
+-----------
+
+A word is transferred in each cycle in which ``lobe_valid`` and ``lobe_ready``
+are both high. ``lobe_data`` and ``lobe_tag`` hold while ``lobe_valid`` is high
+and ``lobe_ready`` is low. ``lobe_ready`` may be held low for any time. Words
+leave in this order: the lobe set of each accepted sample (tags 0, 1, 2, 3),
+and after the lobe set of a frame's last sample the peak pair (tags 4, 5),
+before the next lobe set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - ``lobe_data``
+   * - 0 to 3
+     - Canceller output of that lobe, signed 24-bit
+   * - 4
+     - Bits [6:0] peak direction, bits [11:8] the frame's power shift, other
+       bits zero
+   * - 5
+     - Bits [31:8] of the peak power
+
+The FIFO holds 8 words. A lobe set enters only with 4 free entries and a peak
+pair only with 2, else the whole group is dropped and counted in
+``DROP_COUNT``. The receiver therefore always sees whole groups.
+
+Register port
+-------------
+
+A request is ``reg_req`` high with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` held stable until the cycle in which ``reg_ack`` is high.
+``reg_ack`` is high for exactly one cycle per request, at the earliest in the
+cycle after the request is first presented. ``reg_rdata`` is valid in that
+cycle and zero otherwise. If ``reg_req`` is still high in the cycle after
+``reg_ack``, that is a new request, so back-to-back requests are served in
+order, one acknowledge each. Plain registers answer in the next cycle. Power
+map reads take a few cycles. Table writes and steer writes are acknowledged
+when they enter the queue, and are held without an acknowledge while the queue
+is full. Table reads are acknowledged when the word returns, which can take up
+to one sample period.
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x524201nn
+     - [7:0] LANES, [15:8] version 1, [31:16] 0x5242
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] run: the canceller adapts
+   * - 0x0002
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - [0] ready (SRAM clears done, read only), [1] overrun (sticky),
+       [2] delay error (sticky); write 1 to clear [2:1]
+   * - 0x0003
+     - ``OVERRUN_COUNT``
+     - R
+     - 0
+     - [15:0] sample strobes dropped as overruns, saturating
+   * - 0x0004
+     - ``DROP_COUNT``
+     - R
+     - 0
+     - [15:0] lobe sets dropped, [31:16] peak pairs dropped, saturating
+   * - 0x0005
+     - ``FRAME_LENGTH``
+     - RW
+     - 480
+     - [10:0] samples a frame; 0 acts as 1, above 1,024 as 1,024
+   * - 0x0006
+     - ``FREEZE_LENGTH``
+     - RW
+     - 32
+     - [15:0] samples of frozen adaptation after a re-steer; below 32 acts
+       as 32
+   * - 0x0007
+     - ``STEP_SIZE``
+     - RW
+     - 32
+     - [7:0] NLMS step size μ
+   * - 0x0008
+     - ``STEER``
+     - W, R
+     - 0
+     - Write [3:0] lobe mask: queue an apply request. Read [3:0] lobes
+       whose apply is pending
+   * - 0x0009
+     - ``PEAK``
+     - R
+     - 0
+     - Last frame's [6:0] direction and [11:8] power shift
+   * - 0x000A
+     - ``PEAK_POWER``
+     - R
+     - 0
+     - Last frame's peak power
+   * - 0x000B
+     - ``SAMPLE_COUNT``
+     - R
+     - 0
+     - Accepted sample starts, wrapping
+   * - 0x000C
+     - ``FRAME_COUNT``
+     - R
+     - 0
+     - Completed frames, wrapping
+   * - 0x0100 + d
+     - ``POWER[d]``
+     - R
+     - 0
+     - Power of direction d (0 to 127) in the last completed frame
+   * - 0x4000 to 0x7FFF
+     - table window
+     - RW
+     - 0
+     - See below
+
+Table window
+------------
+
+A table address is ``0x4000 + (p << 12) + (target << 10) + (word << 1) +
+half``, for partition p (0 to 3). Each access moves one 32-bit half of a
+64-bit table word, the low half for ``half`` = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Table
+     - Words
+     - Contents
+   * - 0
+     - Coefficient table
+     - 0 to 63
+     - Word 2f + t/4 holds taps 4(t/4) to 4(t/4)+3 of phase f, 16 bits each,
+       lowest tap lowest
+   * - 1
+     - Direction grid
+     - 0 to 255
+     - Word 2d + m/4 holds the delays of microphones 4(m/4) to 4(m/4)+3 of
+       direction d
+   * - 2
+     - Lobe delays
+     - 0 to 31
+     - Word 8l + m holds the shadow delay of lobe l, microphone m, in
+       bits [15:0] of the low half; the high half reads zero and ignores
+       writes
+
+Word numbers above a table's size are taken modulo its size. Target 3 reads
+zero and ignores writes. A delay field (bits [15:0] and [31:16] of a direction
+grid half, bits [15:0] of a lobe delay) is clamped as the design plan says.
+Partitions reset their lobe delays to zero and clear their tables to zero.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write and lane reads on one table
+     - The write waits in the queue until no scan runs, so lane reads are
+       never disturbed. It takes effect from the next scan.
+   * - Table read after a write to the same word
+     - The queue keeps order, so the read returns the written value.
+   * - Register access during table traffic
+     - Plain registers answer in the next cycle. Table accesses answer in
+       queue order.
+   * - Back-to-back register requests
+     - Served in order, one acknowledge each.
+   * - Table access in the first cycles after reset
+     - Accepted into the queue and sent after the SRAM clears, so it takes
+       effect and is not erased by the clear.
+   * - Lobe delay write while an apply of that lobe is pending
+     - Waits until the apply has been broadcast. Writes to other lobes and
+       tables behind it wait too, since the queue keeps order.
+   * - Sample strobe while a scan runs
+     - Dropped and counted as an overrun. The register port and the queue
+       keep working.
+   * - ``lobe_ready`` low at a frame end
+     - Groups that do not fit are dropped whole and counted.
+   * - Two lobes re-steered by one steer write
+     - Both apply at the same sample start and both freeze.
+   * - Power map read while a frame accumulates
+     - Returns the last completed frame. The read waits for a free SRAM
+       cycle, at most a few cycles.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronized reset from the top, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Scan chains
+   * - ``broadcast_in``
+     - in
+     - 64
+     - Own broadcast, captured in a register
+   * - ``broadcast_pass_in``, ``broadcast_pass_out``
+     - in, out
+     - 64 each
+     - Broadcast of the western neighbour, one register stage
+   * - ``partial_out``
+     - out
+     - 136
+     - Own partials, from the output register
+   * - ``partial_pass_in``, ``partial_pass_out``
+     - in, out
+     - 136 each
+     - Partials of the western neighbour, one register stage
+
+Broadcast word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - PDM bits of the partition's microphones 0 to 7
+   * - 8
+     - PDM valid (a strobe)
+   * - 9
+     - Sample start
+   * - 13:10
+     - Lobe apply mask, with a sample start
+   * - 14
+     - Grid half (3 lanes), with a sample start
+   * - 15
+     - Table access valid
+   * - 16
+     - Table write (1) or read (0)
+   * - 18:17
+     - Target: 0 coefficient table, 1 direction grid, 2 lobe delays
+   * - 26:19
+     - Word address
+   * - 27
+     - Half
+   * - 59:28
+     - Write data
+   * - 63:60
+     - Zero
+
+The partial word is given in the design plan.

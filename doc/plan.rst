@@ -1,0 +1,471 @@
+Rossano-BF design plan
+======================
+
+Rossano-BF is the adaptive beamformer of a ceiling conferencing processor. It
+takes 32 PDM microphones, forms four steered lobes, cancels sidelobe noise in
+each with normalized-LMS filters, and scans 128 localization directions for the
+loudest talker. It is built on IHP SG13G2 at 138.24 MHz (2,880 x 48 kHz) in one
+clock domain, as a top level (``rossano_bf``) holding four copies of one
+hardened partition (``beam_partition``). The ports and registers are specified
+in the interface description, and the constraints in the constraints
+description. This plan gives the function exactly enough to build the
+bit-exact reference model in ``model/`` from it.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Cells (estimate)
+     - SRAMs
+   * - Partition
+     - ``beam_partition``
+     - 17,000
+     - 3 x 256x64, 1 x 64x64
+   * - Top
+     - ``rossano_bf``
+     - 15,000 own
+     - 256x32 (power map), 256x48 (canceller coefficients), 256x32
+       (canceller histories)
+
+The top instantiates ``u_part0`` to ``u_part3``. Partition p takes microphones
+8p to 8p+7, so its microphone m is ``pdm_data[8p+m]``. The partitions are
+placed NW = 0, NE = 1, SE = 2, SW = 3.
+
+Partition units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``broadcast_receiver``
+     - Captures ``broadcast_in`` and decodes PDM bits, sample start, lobe
+       apply mask, grid half and table access.
+   * - ``pdm_decimator``
+     - For each of the 8 microphones a 4th-order CIC decimating by 32, then a
+       15-tap half-band FIR decimating by 2 to 48 kHz.
+   * - ``sample_store``
+     - Two 256x64 banks holding the same 128 samples per microphone.
+   * - ``coefficient_table``
+     - The 64x64 fractional-delay filter table.
+   * - ``direction_grid``
+     - The 256x64 table of delays for 128 directions.
+   * - ``lobe_delays``
+     - Shadow and active delays of the 4 lobes, in flops.
+   * - ``lane_sequencer``
+     - Rounds, microphone slots and SRAM addresses of the scan.
+   * - ``mac_lane``
+     - One per lane: tap window, 16x16 multiply in two stages, 38-bit
+       accumulate.
+   * - ``partial_output``
+     - Tags lane results into the partition output register.
+   * - ``pass_stations``
+     - One register stage from ``partial_pass_in`` to ``partial_pass_out``
+       and from ``broadcast_pass_in`` to ``broadcast_pass_out``.
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``reset_sync``
+     - Reset synchronizer with its test bypass.
+   * - ``register_port``
+     - Register access, register file, status and counters.
+   * - ``steering_control``
+     - PDM input register, sample starts, the four broadcasts, the table
+       access queue and lobe re-steering.
+   * - ``bus_station``
+     - One register stage of a bus.
+   * - ``combiner``
+     - Adds the four partials of each beam and routes it by beam number.
+   * - ``srp_accumulator``
+     - Steered-response power of 128 directions per frame, peak finder.
+   * - ``sidelobe_canceller``
+     - Blocking channels and NLMS filters of the four lobes.
+   * - ``lobe_output``
+     - The 8-entry output FIFO and its drop counters.
+
+Sizing parameter
+----------------
+
+``LANES`` in ``rossano_pkg`` sets the number of multiply-accumulate lanes in
+each partition, from 3 to 5, default 4. Every figure below that depends on it
+is derived in the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Beams a sample
+     - Rounds
+     - Slot (cycles)
+     - Scan (cycles)
+     - Shortest sample period (cycles)
+     - Shortest strobe interval (cycles)
+   * - 3
+     - 68 (4 lobes, half the grid)
+     - 23
+     - 8
+     - 1,472
+     - 1,600
+     - 25
+   * - 4
+     - 132
+     - 33
+     - 8
+     - 2,112
+     - 2,240
+     - 35
+   * - 5
+     - 132
+     - 27
+     - 10
+     - 2,160
+     - 2,288
+     - 36
+
+A microphone slot is max(8, 2 x LANES) cycles, a round is 8 slots, and the scan
+is ROUNDS rounds. The shortest sample period is the scan plus 128 idle cycles,
+in which new samples and table accesses reach the SRAMs. The partial word is
+32 x LANES + 8 bits wide.
+
+Sample schedule
+---------------
+
+``pdm_strobe`` is high for one cycle when ``pdm_data`` holds a new set of 32 PDM
+bits, nominally every 45 cycles (3.072 MHz). Strobes are counted from the end
+of reset, and every 64th strobe (strobe 64k, k = 1, 2, ...) is a sample strobe.
+The whole schedule runs from strobes and sample starts, never from a
+free-running counter of 2,880 cycles.
+
+At a sample strobe the top accepts a sample start when both of these hold:
+
+* the SRAM clear after reset has finished, and
+* no earlier sample start was accepted within the last shortest sample period
+  (2,240 cycles at 4 lanes).
+
+An accepted sample start is broadcast to all four partitions in the same beat
+as the strobe's PDM bits, and each partition starts a scan on it. A sample
+strobe that is not accepted is an overrun: nothing is broadcast, the sticky
+overrun bit is set and the overrun counter counts up. Its sample is still
+decimated and stored, so the next accepted scan uses the newest samples.
+
+Partitions run in lockstep, because every partition reads the same broadcast
+beat and no partition starts work on its own.
+
+Decimation
+----------
+
+PDM bit ``b[n]`` of a microphone is 0 or 1, strobe n counting from 0 after
+reset. The CIC output at 96 kHz is
+
+.. math::
+
+   c[i] = \sum_{t=0}^{124} g[t] \, b[32i + 31 - t]
+
+where g is the 125-point convolution of four 32-point boxcars, and
+``b[n] = 0`` for n < 0. This is exactly what four integrators cleared at reset,
+each adding the next stage's new value, and four combs produce. c lies in 0 to
+2^20, so the integrators and combs work modulo 2^21 in 21-bit registers.
+
+The half-band input is the CIC output re-centred and saturated to 16 bits:
+
+.. math::
+
+   x[i] = \mathrm{sat}_{16}\left( (c[i] - 2^{19}) \gg 4 \right)
+
+Here and below, ``>>`` is an arithmetic shift right (floor), and
+``sat_N`` clamps to the signed N-bit range. The half-band coefficients are
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0, 14
+     - 2, 12
+     - 4, 10
+     - 6, 8
+     - 7
+     - 1, 3, 5, 9, 11, 13
+   * - h[k]
+     - -22
+     - 359
+     - -1,928
+     - 9,783
+     - 16,384
+     - 0
+
+and sum to 32,768. The 48 kHz sample j is
+
+.. math::
+
+   y[j] = \mathrm{sat}_{16}\left( \left( \sum_{k=0}^{14} h[k]\, x[2j + 1 - k] + 2^{14} \right) \gg 15 \right)
+
+with ``x[i] = 0`` for i < 0. Sample y[j] is complete at strobe 64(j + 1), the
+same strobe as sample start j + 1.
+
+Sample store
+------------
+
+Each bank holds 128 samples of each microphone as a circular buffer. Sample
+y[j] sits at position j mod 128, in word ``m x 32 + position / 4`` at bits
+``16 x (position mod 4)`` upwards. Both banks hold the same data. A new sample
+is written with the bit mask only while no scan runs. A sample that completes
+during a scan, or in the beat that starts it, is held in flops and written
+after that scan ends.
+
+A scan started at sample strobe 64k therefore reads y[0] to y[k - 2]. The
+sample of age a (age 0 the newest) is ``X[a] = y[k - 2 - a]``, and samples
+before y[0] read as zero because the store is cleared after reset.
+
+Beams
+-----
+
+Beams are numbered 0 to BEAMS - 1 in each scan. Beams 0 to 3 are lobes 0 to 3.
+Beam 4 + q is direction q at 4 and 5 lanes, and direction 64 x h + q at 3
+lanes, where h is the grid half that the sample start carries. Beam b is formed
+in round ``b / LANES`` by lane ``b mod LANES``. Lanes of the last round that
+have no beam (at 3 and 5 lanes) give zero.
+
+A delay is a 16-bit field. Bits [11:5] are the integer delay I (0 to 120) and
+bits [4:0] the phase f (0 to 31). Bits [15:12] are zero. The delay of
+microphone m for a lobe comes from the active lobe delays, and for direction d
+from direction grid word ``2d + m / 4``, bits ``16 x (m mod 4)`` upwards.
+
+Coefficient C[f][t] (tap t = 0 to 7 of phase f) is signed 16-bit, in
+coefficient table word ``2f + t / 4`` at bits ``16 x (t mod 4)`` upwards.
+
+Each partition's lane result for beam b is
+
+.. math::
+
+   A = \sum_{m=0}^{7} \sum_{t=0}^{7} C[f_m][t] \, X_m[I_m + t], \qquad
+   P = A \gg 6
+
+A fits in 38 bits and P in 32. The lane multiplies 16 x 16 bits into 32 and
+accumulates in 38 bits, so no intermediate result saturates.
+
+Partial word
+------------
+
+Bits ``[32 x LANES - 1 : 0]`` hold the lane results, lane 0 lowest. The top
+byte is the tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag bit
+     - Field
+   * - 0
+     - valid
+   * - 1
+     - kind: 0 beam, 1 table read data
+   * - 7:2
+     - round index, 0 to ROUNDS - 1
+
+The last round of a scan is recognized by its index, ROUNDS - 1 from
+``rossano_pkg``. A table read answer has kind 1, round 0, and the 64-bit word
+in bits [63:0].
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Path
+     - Latency
+   * - Partials, east column
+     - ``partial_out`` register, strip alignment station, strip station,
+       combiner sum register
+     - 3 cycles
+   * - Partials, west column
+     - ``partial_out`` register, eastern partition's pass station, strip
+       station, combiner sum register
+     - 3 cycles
+   * - Broadcast, east column
+     - steering broadcast register, strip station, strip alignment station,
+       ``broadcast_in`` register
+     - 3 cycles
+   * - Broadcast, west column
+     - steering broadcast register, strip station, eastern partition's pass
+       station, ``broadcast_in`` register
+     - 3 cycles
+
+No combinational path crosses a partition edge. The western partitions'
+``partial_pass_in`` and ``broadcast_pass_in`` are tied low at the top, and
+their pass outputs are left open.
+
+Combiner
+--------
+
+The four partials of one beam arrive in the same cycle. The beam value is
+their 34-bit sum ``B = P0 + P1 + P2 + P3``. Lobe beams go to the canceller with
+their four partials, and direction beams go to the power accumulator.
+
+Sidelobe canceller
+------------------
+
+For lobe l and each accepted sample, with P0 to P3 the lobe's partials:
+
+.. math::
+
+   d = \mathrm{sat}_{24}\left( (B + 2^9) \gg 10 \right), \qquad
+   u_c = \mathrm{sat}_{16}\left( (P_c - P_{c+1} + 2^{10}) \gg 11 \right),
+   \quad c = 0, 1, 2
+
+Each blocking channel c keeps a 32-sample history ``H_c[0..31]``. The new u_c
+is shifted in as ``H_c[0]`` first. Then
+
+.. math::
+
+   y = \left( \sum_{c=0}^{2} \sum_{k=0}^{31} W_c[k]\, H_c[k] + 2^{17} \right) \gg 18,
+   \qquad e = \mathrm{sat}_{24}(d - y)
+
+and e is the lobe's output sample. Coefficients ``W_c[k]`` are signed 24-bit,
+so 2^21 is a gain of one from a blocking channel to the lobe. When the
+lobe adapts on this sample, every coefficient is then updated with
+
+.. math::
+
+   S = \sum_{c}\sum_{k} H_c[k]^2, \qquad
+   s = \begin{cases} 0 & S = 0 \\ \lfloor \log_2 S \rfloor & S > 0 \end{cases}
+
+.. math::
+
+   W_c[k] \leftarrow \mathrm{sat}_{24}\left( W_c[k] + \left( (\mu\, e\, H_c[k]\, 2^{10}) \gg s \right) \right)
+
+where μ is the 8-bit step size register. The increment may be clamped to
+±2^25 before the add, since any larger increment saturates the sum the same
+way.
+
+A lobe adapts on a sample when the control register's run bit is set and its
+freeze count is zero. The sample start that applies new delays to lobe l sets
+its freeze count to max(freeze length register, 32). That sample is the first
+frozen one. After each sample the count, if not zero, goes down by one. A
+re-steer during a freeze sets the count again. Coefficients and histories are
+zero after the SRAM clear, and neither is changed by a re-steer.
+
+Steered-response power
+----------------------
+
+Each direction beam is reduced to ``v = sat_16((B + 2^12) >> 13)``, and
+``v^2 >> s_f`` is added into that direction's 32-bit power with saturation at
+2^32 - 1. The first time a direction is formed in a frame, the power is written
+rather than added.
+
+A frame is L accepted samples. L is the frame length register clamped to 1 to
+1,024 (480, or 10 ms, after reset), and at 3 lanes it is rounded up to an even
+number so that both grid halves are formed equally often. At 3 lanes the grid
+half of a sample is the parity of its index within the frame, so half 0 is
+first formed on the frame's sample 0 and half 1 on its sample 1. A change of
+the frame length takes effect at the next frame start.
+
+The shift s_f of a frame is chosen from the frame before it, so that quiet
+talkers keep their resolution and loud ones do not saturate. With
+``m = ceil(log2 L)`` of the new frame, Q the previous frame's peak power and
+``z`` the number of leading zeros of Q as a 32-bit word (32 for zero):
+
+* the first frame after reset uses s_f = m,
+* after a frame whose peak saturated (Q = 2^32 - 1), s_f = m,
+* otherwise ``s_f = clamp(s_prev + 1 - z, 0, m)``.
+
+At the end of a frame the peak is the direction with the largest power, the
+lowest direction number winning a tie. The two power banks alternate, so the
+register port reads the last completed frame while the next one accumulates.
+
+Lobe output
+-----------
+
+Each accepted sample gives a lobe set of four words, tags 0 to 3 in that order,
+holding e of lobes 0 to 3. Each frame end gives a peak pair, tag 4 with the
+direction in bits [6:0] and s_f in bits [11:8], then tag 5 with power bits
+[31:8]. The peak pair follows the lobe set of the frame's last sample and comes
+before the next lobe set. The output FIFO holds 8 words. A lobe set enters only
+when 4 entries are free, and a peak pair only when 2 are free. Otherwise it is
+dropped whole and counted.
+
+Tables and re-steering
+----------------------
+
+The coefficient table, the direction grid and the lobe delays of each
+partition are loaded through the register port. A table access waits in the
+top's 8-entry queue and is sent in a broadcast beat only while no scan runs,
+outside the last strobe interval before a sample strobe, and after the SRAM
+clears have finished. A 64-bit table word is written as two 32-bit halves with
+the SRAM bit mask. A read returns the whole word over the partial bus and the
+register port picks the half. Accesses leave the queue in the order they were
+accepted, so a read after a write to the same word returns the new value.
+
+A delay written to the grid or the lobe delays with an integer part above 120
+(bits [15:5] as one number) is stored as 120 with its phase, and sets the
+sticky delay error bit. The top clamps it, so the stored and read-back value is
+the clamped one.
+
+A write to the steer register queues a lobe apply request with a 4-bit lobe
+mask. When it leaves the queue, its lobes are marked pending, and the next
+accepted sample start carries the pending mask and clears it. Each partition
+then copies the marked lobes' shadow delays to the active ones, and only those.
+A lobe delay write to a lobe with a pending apply waits at the head of the
+queue until that apply has been broadcast, so a lobe never runs with half of
+a later set of delays.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and is the block's only reset. Hold
+it low for at least 4 cycles of a running ``clk``. It is synchronized in the top
+(two flops, asynchronous assertion), and ``test_mode`` selects the raw port in
+its place. The synchronized reset drives each partition's ``rst_n``.
+
+While reset is asserted, ``reg_ack`` and ``lobe_valid`` are low and no port
+accepts a transfer. After reset, every flop is in its reset state and the
+SRAM contents are undefined, because an assertion can cut a write short. Each
+level then writes zero to every word of its own SRAMs, 256 cycles with all
+SRAMs in parallel. The top counts 272 cycles (256 and a margin of 16 for the
+partitions' reset path) before it reports ready and accepts the first sample
+start. Register accesses are accepted from the first cycle after reset. Table
+accesses wait in the queue until the clears have finished.
+
+Clocks, test and power
+----------------------
+
+There is one clock, ``clk``, and three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+   * - ``func``
+     - 7.2338 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 20 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``capture``
+     - 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 1
+
+Every flop is a scan flop. Each partition has 4 chains and the top has 2. Top
+``scan_in[4p + j]`` and ``scan_out[4p + j]`` are partition p's chain j, and
+``scan_in[16]`` and ``scan_in[17]`` feed the top's own chains. Clock gates
+(``sg13g2_slgcp_1`` behind ``clock_gate``, test enable from ``scan_en``) stop
+the lanes and the canceller while they are idle.
+
+Every SRAM output goes straight into a register beside the macro's pins,
+because the kit's clock-to-output of 5.22 ns at the slow corner leaves about
+1.3 ns of the period. Addresses, data and controls also come from registers.
+
+The clock enters at the south-west corner. Insertion delay is at most 5.1 ns
+and skew at most 0.6 ns, counted flat across both levels. The static IR drop
+limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top.
