@@ -1,0 +1,5 @@
+"""Rossano-BF reference model."""
+
+from .decimator import Decimator
+from .partition import PartitionModel
+from .top import RossanoModel
