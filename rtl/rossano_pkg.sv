@@ -65,4 +65,10 @@ package rossano_pkg;
   localparam int TOP_CHAINS = 2;
   localparam int SCAN_PORTS = PARTITIONS * PARTITION_CHAINS + TOP_CHAINS;
 
+  // stored delay: integer part [11:5] and phase [4:0]
+  localparam int DELAY_BITS = 12;
+
+  // lanes that can carry a lobe beam
+  localparam int LOBE_LANES = (LANES < LOBES) ? LANES : LOBES;
+
 endpackage
