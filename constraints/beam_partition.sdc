@@ -1,0 +1,72 @@
+# Beamformer partition constraints
+
+# Clock clk
+if {![info exists clock_period]} {
+    set clock_period 7.2338
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Keep the tree's latencies when read again after clock tree synthesis
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port drivers and loads
+# Set timing_view to 1 before reading this file to write the partition's timing views. The clock
+# port's driver would otherwise enter every arc of them, and the top drives that pin from its own tree.
+if {![info exists timing_view] || !$timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# Budget origin
+# Port delays count from the mean clock arrival at the partition's registers. Before the tree this is
+# the clock edge itself.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port leaves 45% of the period inside the partition and 55% to the top, in every position.
+set input_share 0.55
+set output_share 0.55
+set input_budget [expr {$input_share * $clock_period}]
+set output_budget [expr {$output_share * $clock_period}]
+
+# Broadcast inputs
+set broadcast_inputs [get_ports {broadcast_in[*] broadcast_pass_in[*]}]
+set_input_delay {*}$outside -max $input_budget $broadcast_inputs
+set_input_delay {*}$outside -min 0.0 $broadcast_inputs
+
+# Broadcast feedthrough output
+set broadcast_outputs [get_ports {broadcast_pass_out[*]}]
+set_output_delay {*}$outside -max $output_budget $broadcast_outputs
+set_output_delay {*}$outside -min 0.0 $broadcast_outputs
+
+# Partial feedthrough input
+set partial_inputs [get_ports {partial_pass_in[*]}]
+set_input_delay {*}$outside -max $input_budget $partial_inputs
+set_input_delay {*}$outside -min 0.0 $partial_inputs
+
+# Partial outputs
+set partial_outputs [get_ports {partial_out[*] partial_pass_out[*]}]
+set_output_delay {*}$outside -max $output_budget $partial_outputs
+set_output_delay {*}$outside -min 0.0 $partial_outputs
+
+# Reset
+# rst_n comes from the top's reset synchronizer, so its recovery and removal are timed like data.
+# In the test modes the top passes its raw reset here and bounds that path itself.
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# Test ports
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $input_budget $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max $output_budget $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs

@@ -1,0 +1,269 @@
+Rossano-BF constraints
+======================
+
+Rossano-BF has one clock, ``clk``, which drives every register of the top and
+of the four partitions. Both levels are constrained in three modes, and every
+port has a budget that counts from the mean clock arrival at its own level's
+registers. The constraints are in ``constraints/``, one common file for each
+level and one small file for each mode.
+
+Modes and files
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis at the top
+     - Case analysis in the partition
+     - Files
+   * - ``func``
+     - 7.2338 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``scan_en`` = 0
+     - ``rossano_bf_func.sdc``, ``beam_partition_func.sdc``
+   * - ``shift``
+     - 20 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``scan_en`` = 1
+     - ``rossano_bf_shift.sdc``, ``beam_partition_shift.sdc``
+   * - ``capture``
+     - 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 1
+     - ``scan_en`` = 0
+     - ``rossano_bf_capture.sdc``, ``beam_partition_capture.sdc``
+
+A mode file sets ``clock_period`` and the case analysis, and then sources the
+common file of its level (``rossano_bf.sdc`` or ``beam_partition.sdc``).
+Sign-off reads the mode files. The flow reads the common file alone, which
+falls back to the functional period and leaves ``scan_en`` and ``test_mode``
+free, so that the shift paths are timed and get hold repair in the same run.
+Nothing inside the partition reads ``test_mode``, so the partition's mode files
+set only ``scan_en``.
+
+Every mode uses the same clock settings:
+
+* setup uncertainty 0.22 ns and hold uncertainty 0.05 ns,
+* derates of 0.95 early and 1.05 late on cells and nets, clock and data,
+* ``sg13g2_buf_4`` driving every input, the clock port included, and 10 fF on
+  every output.
+
+The common files can be read again after clock tree synthesis. Set
+``::clock_tree_built`` to 1 first. The clock is then propagated, and every port
+delay is set against the register whose clock arrival is nearest the mean (a
+``-reference_pin`` from ``at_mean_arrival``). Before the tree the same lines
+give plain delays against the ideal clock. When you write the partition's
+timing views, set ``timing_view`` to 1 before reading ``beam_partition.sdc``.
+The input drivers are then left out, because a driver on the clock port would
+be counted into every arc of the views, and the top drives that pin from its
+own tree.
+
+The SDC sets no ``set_max_transition`` or ``set_max_fanout``. The library's
+limits apply, including its fanout limit of 8 on the clock tree.
+
+Top port budgets
+----------------
+
+The budgets of the top are the specification's. In the test modes every port
+takes 30% of the 20 ns period, because no named budget applies there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, ``func``
+     - Output delay, ``func``
+     - Input and output delay, ``shift`` and ``capture``
+   * - ``pdm_data``, ``pdm_strobe``
+     - 2.9 ns
+     -
+     - 6.0 ns
+   * - ``lobe_ready``, and ``lobe_valid``, ``lobe_data``, ``lobe_tag``
+     - 3.3 ns
+     - 3.3 ns
+     - 6.0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, and
+       ``reg_ack``, ``reg_rdata``
+     - 3.6 ns
+     - 3.6 ns
+     - 6.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, and ``scan_out``
+     - 2.17 ns (30%)
+     - 2.17 ns (30%)
+     - 6.0 ns
+   * - ``rst_n``
+     - asynchronous, see below
+     -
+     - asynchronous
+
+Every minimum delay is 0.
+
+Clocking of the neighbours
+--------------------------
+
+The clock enters at the south-west corner, and its insertion delay to the
+strip's registers can reach 5.1 ns. The top's port budgets count from the mean
+clock arrival at those registers, not from the edge at the ``clk`` pin. The
+audio DSP that takes the lobe output and the controller on the register port
+must therefore be clocked to that arrival. The chip's clock tree has to deliver
+their clock with the strip's mean insertion delay, within the chip's own skew
+budget. If they were clocked at the ``clk`` pin's edge instead, up to 5.1 ns of
+each 7.2338 ns cycle would be lost on these ports. The same holds for the
+microphone front end on the PDM bus.
+
+In the committed SDC the budgets are set with ``at_mean_arrival clk``, a
+procedure of the sign-off command, which after the tree takes the strip
+register nearest the mean arrival as the reference pin of every port delay.
+The chip's tools do not have that procedure, so the hand-off SDC expresses the
+same arrival with a virtual clock. It defines ``clk_io`` with the period of
+``clk``, gives it a source latency (``set_clock_latency -source``) equal to the
+mean arrival that ``mean_clock_arrival clk`` reports on the final layout at
+each corner, and sets the port delays against ``clk_io``. The latency must be
+a source latency, since a virtual clock's network latency is dropped once the
+tree is built.
+
+Reset
+-----
+
+At the top, ``rst_n`` is asynchronous. It reaches the two flops of
+``reset_sync`` in the functional mode, and through the test bypass every
+register of the design in the test modes. It has no input delay. A maximum
+delay of 7.2338 ns with ``-ignore_clock_latency`` bounds it in every mode, and
+its hold (removal) check is cut, because its release is synchronized in the
+functional mode and the tester changes it only while the clock is stopped in
+the test modes. The sign-off configuration lists it as a crossing of the
+``reset`` scheme in ``func`` and of the ``other`` scheme in ``shift`` and
+``capture``, where the bypass feeds every register directly.
+
+In the partition, ``rst_n`` comes from the top's synchronizer and has an input
+delay like any other port, so its recovery and removal checks are timed
+against the clock. ``design.json`` and ``designs/beam_partition.json`` give the
+reset as ``"sync": false`` at both levels, since every register takes it on its
+asynchronous reset pin.
+A synchronous reset would be ``"sync": true``, and sign-off would fail that
+claim against this RTL.
+
+Partition port budgets
+----------------------
+
+The same budgets must hold in all four positions, and one netlist serves both
+columns. Every partition input goes straight to a register, and every output
+comes straight from one. Each bus segment between the levels therefore runs
+from a register to a register, either across a channel of at most 40 um
+between two partitions or between a partition edge and a strip station.
+
+Each port gives 55% of the period to the outside and keeps 45% inside the
+partition. The partition's own paths must fit in 0.45 x 7.2338 - 0.22 =
+3.035 ns, which covers a flop beside the edge and the longest internal path,
+a feedthrough route across the partition's width to or from its pass station.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``broadcast_in``, ``broadcast_pass_in``, ``partial_pass_in``
+     - 55% (3.979 ns in ``func``, 11.0 ns in the test modes)
+     -
+   * - ``partial_out``, ``partial_pass_out``, ``broadcast_pass_out``
+     -
+     - 55%
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 55%
+     -
+   * - ``scan_out``
+     -
+     - 55%
+
+The segments then close as follows in the functional mode, with the
+specification's skew target of 0.6 ns between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Inside the partitions
+     - Left for the top
+   * - Western ``partial_out`` to the eastern pass station, and eastern
+       ``broadcast_pass_out`` to western ``broadcast_in``
+     - 2 x 3.035 ns
+     - 7.014 - 6.070 = 0.944 ns for the channel and the skew between the two
+       partitions, so 0.34 ns remain after 0.6 ns of skew
+   * - Eastern ``partial_out`` to the strip alignment station, and
+       ``partial_pass_out`` to the strip station
+     - 3.035 ns
+     - 3.979 - 0.6 = 3.379 ns for the route and the station's setup
+   * - Strip stations to ``broadcast_in`` and ``broadcast_pass_in``
+     - 3.035 ns
+     - 3.379 ns for the station's clock-to-output and the route
+   * - ``reset_sync`` to ``rst_n``
+     - 3.035 ns
+     - 3.379 ns
+
+Here 7.014 ns is the period less the setup uncertainty. The margin on a
+channel segment also has to cover the derates on the clock branches that the
+two partitions do not share.
+
+In the test modes the outside share is 11.0 ns. A scan chain of a partition
+runs from a top ``scan_in`` port, whose budget is 6.0 ns, so the top's route to
+the partition pin has 11.0 - 6.0 - 0.6 = 4.4 ns, and the same holds on the way
+out to ``scan_out``. In the functional mode the scan ports are timed too, since
+the scan flops check setup on their scan input whatever ``scan_en`` holds.
+That leaves the top 7.014 - 2.17 - 3.035 - 0.6 = 1.21 ns for a route between a
+scan port and a partition pin, which is the tightest of these segments.
+
+The budgets stand in the partition's SDC and also as a ``[[timing.port]]``
+entry of 55% in its sign-off configuration. The partition's limits give no port
+entries, and without one sign-off would have no budget to hold the ports to.
+With it, an SDC edit that gives a port less than 55% fails sign-off.
+
+The minimum delays are 0 on both sides. Each level closes hold against its own
+mean arrival, and hold across a segment between the levels depends on the
+skew between them. The top closes it, with hold buffers in the strip and the
+channels or by clocking the alignment stations to the partition pins' arrival,
+and the project's flat timing check holds it.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - File
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - mode files
+     - Selects the mode.
+   * - ``set_max_delay -ignore_clock_latency 7.2338 -from rst_n``
+     - ``rossano_bf.sdc``
+     - Bounds the asynchronous reset in every mode.
+   * - ``set_false_path -hold -from rst_n``
+     - ``rossano_bf.sdc``
+     - The release is synchronized, or comes with the clock stopped.
+
+There is no multicycle path and no false path between registers of the clock.
+
+Sign-off configurations
+-----------------------
+
+``signoff/beam_partition.toml`` and ``signoff/rossano_bf.toml`` include the
+locked limits of their level and add what follows the implementation. Both
+list the three modes with their mode files and the kit's SRAMs that the level
+holds. The top lists the partition's SRAMs as well, and the partition as a
+hardened block with its LEF, GDS and one Liberty view for each corner role.
+Both list the scan ports as inserted in the layout, with ``scan_en`` held at 0
+for the equivalence checks. The partition allows ``test_mode`` as an unread
+input, and the top lists the reset crossings described above.
+
+Status
+------
+
+The constraint files have been read on port shells of both levels, with one
+scan flop on each port bit, in OpenSTA and in the sign-off command's early
+checks. The partition's files have also passed the early checks on a netlist
+synthesized from its RTL before scan insertion. The top's RTL was still a port
+list, so its files have not met a real netlist. No layout has been timed with
+either, so every figure above is a budget, not a measurement.

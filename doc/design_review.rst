@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, by readers who had only
+the specification and the plan, and who worked concrete cases through it. Each
+row below is a case that failed on the plan as it then stood, the fix that the
+design plan now carries, and the bench run or layout run that covers it. Bench
+runs are named by their ``+test=`` plusarg. The first table is the first
+review, the second the follow-up review.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - SRAM contents are undefined after reset. The first NLMS update writes X
+       into the coefficients, and every later lobe sample stays X.
+     - Serious
+     - Every SRAM is written to zero after each reset, 256 cycles, before the
+       first sample start. Adaptation needs the run bit.
+     - Top bench ``reset_mid`` (reset in mid-traffic, reload, no X at any
+       output); the four-state reset simulation.
+   * - R2
+     - ``LANES`` lived in the partition only. At 5 lanes table writes released
+       at a fixed cycle collide with lane reads, and at 3 lanes lobe 3 is lost.
+     - Serious
+     - ``rossano_pkg`` holds ``LANES`` and every size derived from it. Beams are
+       routed by number, the last round by its index, and table access waits
+       for the end of the scan.
+     - The lanes test at 3 and 5 lanes, RTL against the model.
+   * - R3
+     - Too few vertical tracks in the strip for buses that pass its SRAMs.
+     - Serious
+     - SRAMs stacked against the north edge, broadcasts launched at the centre
+       line, all buses meet the strip beside the horizontal channel.
+     - First placed and globally routed top with its congestion map, and the
+       bus plan's bits-against-tracks table.
+   * - R4
+     - The SRAM clock-to-output (5.22 ns at the slow corner) leaves about
+       1.3 ns of the period.
+     - Moderate
+     - Every SRAM output goes straight into a register beside the pins.
+     - Placed timing at the slow corner, worst SRAM read path in the run
+       record.
+   * - R5
+     - A 34-bit beam squared overflows the 32-bit power word.
+     - Moderate
+     - Beam rounded and saturated to 16 bits, squared, shifted, saturating
+       accumulate, first sample of a frame writes.
+     - Top bench ``srp``; the model's unit tests.
+   * - R6
+     - The peak (7-bit direction and 32-bit power) does not fit one 24-bit
+       word.
+     - Moderate
+     - Two words, tag 4 direction and tag 5 power bits [31:8].
+     - Top bench ``workload`` checks both words at each frame end.
+   * - R7
+     - The FIFO dropped single words, so lobe streams lost step under
+       back-pressure.
+     - Moderate
+     - A lobe set enters only whole, and the peak pair only whole, else it is
+       dropped and counted.
+     - Top bench ``backpressure``.
+   * - R8
+     - The shortest strobe interval was unbounded. At 33 cycles the idle
+       window is empty and a table read hangs.
+     - Moderate
+     - Shortest interval 35 cycles at 4 lanes. An early sample start is
+       dropped and counted.
+     - Top bench ``strobe35`` and ``strobe34``.
+   * - R9
+     - The freeze had no lower bound, so adaptation could resume in the middle
+       of a re-steer.
+     - Moderate
+     - Freeze for max(register, 32) samples, restarted by a re-steer during a
+       freeze.
+     - Top bench ``resteer``.
+   * - R10
+     - Integer delays past the 128-sample store wrap onto newer samples.
+     - Minor
+     - Integer delay 0 to 120, clamped with a sticky error bit.
+     - Top bench ``tables`` (a delay of 125 reads back as 120).
+   * - R11
+     - A 64-bit table word does not fit one broadcast beat.
+     - Minor
+     - Written as two 32-bit halves with the bit mask.
+     - Top bench ``tables`` (full reload and read-back).
+   * - R12
+     - The hold risk was placed on a pair of partitions with no path between
+       them.
+     - Minor
+     - The hold-critical segments are named: eastern partitions to the strip
+       stations and back.
+     - First routed top, flat hold at the fast corner per segment.
+
+Follow-up review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a frame length of 480, each square is shifted right by 9, so a
+       talker at 22 LSB gives zero power everywhere and the peak is a tie.
+     - Serious
+     - The shift of each frame follows the previous frame's peak, from 0 up to
+       ceil(log2 L). It is sent with the peak direction.
+     - Top bench ``srp`` (quiet talker found); the model's unit test.
+   * - S2
+     - Output budgets counted from the clock port cannot be met behind a
+       5.1 ns tree, and an added external latency would hide a real mismatch
+       with the neighbours.
+     - Serious
+     - Port budgets count from the mean clock arrival at the strip's port
+       registers. The constraints description gives that arrival as a
+       requirement on the neighbours' clocks.
+     - Sign-off timing of the top (port budgets and port skew).
+   * - S3
+     - A table write in the first cycles after reset collides with the SRAM
+       clear and is lost, while software has its acknowledge.
+     - Moderate
+     - Table accesses wait in the queue until the clears have finished. The
+       acknowledge is withheld only when the queue is full.
+     - Top bench ``tables`` (access in the first cycle after reset).
+   * - S4
+     - Re-steering one lobe applied another lobe's half-written shadow
+       delays.
+     - Moderate
+     - The sample start carries a 4-bit apply mask, and a lobe delay write
+       waits while that lobe's apply is pending.
+     - Top bench ``resteer`` (delays written right after a steer write).
+   * - S5
+     - At 3 lanes, half of the directions were never restarted, because only
+       a frame's first sample wrote its power.
+     - Serious
+     - Each direction's first formation in a frame writes, and at 3 lanes the
+       frame length is rounded up to even.
+     - The lanes test at 3 lanes; the model's unit test.
+   * - S6
+     - At 4 lanes the round index (0 to 32) needs 6 bits, and with valid,
+       kind and last the tag needs 9 of its 8 bits.
+     - Serious
+     - The tag holds valid, kind and a 6-bit round index. The last round is
+       recognized by its index.
+     - Partition bench ``workload`` (round indices of every word).
