@@ -1,0 +1,146 @@
+# Rossano-BF implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= beam_partition
+BUILD_ROOT ?= build
+RTL_SOURCE ?=
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+include flow/kit.mk
+
+export TOP := $(LEVEL)
+export OUT := $(BUILD_ROOT)/$(LEVEL)
+export REPORTS := $(OUT)/reports
+export FLOW_DIR := flow
+export LEVEL_DIR := flow/$(LEVEL)
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+
+# Sources and constraints
+rtl_part = $(shell $(PYTHON) scripts/rtl_files.py $(1) $(LEVEL) $(if $(RTL_SOURCE),--source $(RTL_SOURCE)))
+export RTL_FILES := $(call rtl_part,files)
+export RTL_INCLUDES := $(call rtl_part,inc)
+export RTL_DEFINES := $(call rtl_part,defines)
+RTL_LIST := $(call rtl_part,source)
+export SDC ?= constraints/$(LEVEL).sdc
+
+# Stage results
+export NETLIST := $(OUT)/synth.v
+export PLAN := $(OUT)/floorplan_plan.tcl
+FLOORPLAN := $(OUT)/floorplan
+SCAN := $(OUT)/scan
+PDN := $(OUT)/pdn
+PLACE := $(OUT)/place
+ABSTRACT := $(OUT)/abstract
+
+# Settings that each layout stage hashes
+LAYOUT_SETTINGS = $(foreach name,$(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/$(LEVEL)/config.mk),$(name)=$($(name)))
+KIT_SETTINGS = $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(WIRE_RC) \
+  $(SCAN_FLOPS) $(PNR_DONT_USE) $(TIE_HIGH) $(TIE_LOW) $(THREADS)
+LAYOUT_SCRIPTS := flow/common/open.tcl flow/kit.mk flow/kit_tracks.tcl tools/tools.mk $(PNR_HOOKS) flow/$(LEVEL)/config.mk
+
+# Run a stage with its log and its run time
+define run_stage
+mkdir -p $(LOGS) $(REPORTS)
+start=$$(date +%s); \
+$(2) 2>&1 | tee $(LOGS)/$(1).log; \
+echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
+endef
+
+.PHONY: synth floorplan scan pdn place abstract check-floorplan check-selftest ci early clean-level FORCE
+FORCE:
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN).odb
+scan: $(SCAN).odb
+pdn: $(PDN).odb
+place: $(PLACE).odb
+abstract: $(ABSTRACT).lef
+
+# Synthesis
+$(STAMPS)/synth.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)"; exit 1; }
+	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_LIST) $(RTL_FILES) $(SDC) \
+	  --values "$(TOOL_VERSIONS)" $(TOP) $(MACROS) $(SYNTH_EFFORT) $(RESET_PORT) "$(SYNTH_DONT_USE)" \
+	  "$(RTL_INCLUDES)" "$(RTL_DEFINES)" $(KIT_SETTINGS)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(OUT)/synth $(NETLIST)
+	mkdir -p $(OUT)/synth
+	$(call run_stage,synth,SYNTH_DIR=$(OUT)/synth $(SYNTH))
+
+# Floorplan: plan in Python, build in the layout tool
+$(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
+	@$(PYTHON) scripts/stamp.py $@ --files $(NETLIST) $(SDC) $(RTL_FILES) scripts/floorplan.py scripts/rtl_units.py flow/common/floorplan.tcl $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
+
+$(FLOORPLAN).odb: $(STAMPS)/floorplan.sha
+	rm -f $(FLOORPLAN).odb $(FLOORPLAN).def
+	$(call run_stage,floorplan_plan,$(PYTHON) scripts/floorplan.py --netlist $(NETLIST) --tcl $(PLAN))
+	$(call run_stage,floorplan,STAGE_OUT=$(FLOORPLAN) $(PNR) flow/common/floorplan.tcl)
+
+# Scan flop swap, ahead of the power grid
+$(STAMPS)/scan.sha: FORCE | $(FLOORPLAN).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(FLOORPLAN).def $(SDC) flow/common/scan_swap.tcl $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
+
+$(SCAN).odb: $(STAMPS)/scan.sha
+	rm -f $(SCAN).odb $(SCAN).def
+	$(call run_stage,scan,STAGE_IN=$(FLOORPLAN).odb STAGE_OUT=$(SCAN) $(PNR) flow/common/scan_swap.tcl)
+
+# Power grid
+$(STAMPS)/pdn.sha: FORCE | $(SCAN).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(SCAN).def $(SDC) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
+
+$(PDN).odb: $(STAMPS)/pdn.sha
+	rm -f $(PDN).odb $(PDN).def
+	$(call run_stage,pdn,STAGE_IN=$(SCAN).odb STAGE_OUT=$(PDN) $(PNR) flow/common/pdn.tcl)
+
+# Placement with scan stitching
+$(STAMPS)/place.sha: FORCE | $(PDN).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC) flow/common/place.tcl flow/common/scan_stitch.tcl $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
+
+$(PLACE).odb: $(STAMPS)/place.sha
+	rm -f $(PLACE).odb $(PLACE).def $(PLACE).v
+	$(call run_stage,place,STAGE_IN=$(PDN).odb STAGE_OUT=$(PLACE) $(PNR) flow/common/place.tcl)
+
+# Abstract for the top's floorplan
+$(STAMPS)/abstract.sha: FORCE | $(PLACE).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def flow/common/abstract.tcl $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(KIT_SETTINGS)
+
+$(ABSTRACT).lef: $(STAMPS)/abstract.sha
+	rm -f $@
+	$(call run_stage,abstract,STAGE_IN=$(PLACE).odb STAGE_OUT=$(ABSTRACT) $(PNR) flow/common/abstract.tcl)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE).odb
+	$(call run_stage,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def $(PLACE).def --stage placed)
+
+# CI: placed design checks, the constraints read clean, the floorplan targets
+ci: $(PLACE).odb
+	$(call run_stage,ci_checks,STAGE_IN=$(PLACE).odb $(PNR) flow/common/ci_checks.tcl)
+	$(PYTHON) scripts/check_constraints_log.py $(LOGS)/ci_checks.log
+	$(call run_stage,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def $(PLACE).def --stage placed)
+	@echo "ci: $(LEVEL) placed design for the early sign-off run: $(PLACE).def"
+
+# The checks above, each fed damaged copies of the placed design, must fail
+check-selftest: $(PLACE).odb
+	$(call run_stage,check_selftest_floorplan,$(PYTHON) scripts/check_floorplan_selftest.py --def $(PLACE).def --out $(OUT)/selftest)
+	$(call run_stage,check_selftest_ci,$(PYTHON) scripts/ci_selftest.py --pnr "$(PNR)" --odb $(PLACE).odb --sdc $(SDC) --out $(OUT)/selftest)
+
+# Early sign-off on the placed DEF
+early: ci
+	@test -f signoff/$(LEVEL).toml || { echo "early: signoff/$(LEVEL).toml is missing"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --early $(PLACE).def
+
+clean-level:
+	rm -rf $(OUT)

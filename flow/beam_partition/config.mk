@@ -1,0 +1,72 @@
+# beam_partition settings by stage
+
+# Synthesis
+export MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export RESET_PORT := rst_n
+export SYNTH_EFFORT := medium
+# Register enables become clock gates, each with scan_en as its test enable
+export CLOCK_GATING := 1
+
+# Floorplan
+# The width takes two 784.48 um SRAMs side by side, a 77 um channel between them
+# for the clock and test pins, and 2 um margins: 1650 um.
+# The height follows from 52% utilization, cells and SRAMs over the core, on the
+# final layout. The SRAMs take 3 x 784.48 x 118.78 + 784.48 x 64.36 = 330,031 um2,
+# and the first placement of the full RTL (32,929 cells from synthesis) holds
+# 766,655 um2 of cells, 881,650 um2 with the clock tree and repairs still to come:
+#   height = (881,650 + 330,031) / (0.52 x 1645.44) + 6 = 1422 um, rounded to 1425.
+# check_floorplan prints the height again after each placement.
+export DIE_WIDTH := 1650
+export DIE_HEIGHT := 1425
+export CORE_MARGIN := 2
+export UTILIZATION := 52
+export UTILIZATION_TOLERANCE := 2
+# Clock tree, timing and hold repair add about 15% of cell area after placement.
+export FINAL_CELL_GROWTH := 1.15
+
+# Macro rows, west to east by unit, and the keep-outs around them
+export MACRO_ROW_NORTH := sample_store
+export MACRO_ROW_SOUTH := direction_grid coefficient_table
+export MACRO_HALO := 5
+export MACRO_HALO_PINS := 10
+
+# Pins
+# Each bundle is east_a:east_b:west. The east pins alternate a[i], b[i] upwards,
+# and west[i] stands level with a[i], so that a western partition's partial_out
+# meets its eastern neighbour's partial_pass_in straight across the channel.
+export PINS_SOUTH := scan_in scan_en test_mode clk rst_n scan_out
+export PIN_BUNDLES := partial_out:partial_pass_out:partial_pass_in broadcast_in:broadcast_pass_in:broadcast_pass_out
+export PIN_LAYER_SOUTH := Metal2
+export PIN_LAYER_SIDES := Metal3
+export PIN_PITCH_SOUTH := 1.92
+export PIN_PITCH_SIDES := 0.84
+export PIN_BAND_GAP := 10
+
+# Routing
+# Metal1 is left to the cells' pins and rails.
+export SIGNAL_LAYERS := Metal2-Metal5
+export SUPPLY_PIN_LAYER := TopMetal1
+
+# Power grid
+export SUPPLY_NETS := VDD VSS
+export PDN_TOP_WIDTH := 4.0
+export PDN_TOP_PITCH := 75.6
+export PDN_TOP_OFFSET := 18.9
+export PDN_STRAP_WIDTH := 2.0
+export PDN_STRAP_PITCH := 75.6
+export PDN_STRAP_OFFSET := 1.89
+export PDN_SRAM_WIDTH := 1.6
+export PDN_SRAM_PITCH := 20.0
+export PDN_SRAM_OFFSET := 5.0
+
+# Scan
+export SCAN_ENABLE := scan_en
+export SCAN_IN := scan_in
+export SCAN_OUT := scan_out
+export SCAN_CHAINS := 4
+export SCAN_BALANCE_PCT := 10
+export SCAN_BAND := 30
+export SYNCHRONIZER_FIRST_STAGES :=
+
+# Placement
+export PLACE_DENSITY := 0.55

@@ -1,0 +1,17 @@
+# Open the previous stage
+
+read_liberty $::env(STDCELL_LIB_SLOW)
+foreach lib $::env(MACRO_LIBS_SLOW) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+
+# Read the flow constraints between markers, so that the log shows what they named
+puts "constraints: reading $::env(SDC)"
+read_sdc $::env(SDC)
+puts "constraints: done"
+
+source $::env(WIRE_RC)
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+source $::env(PNR_HOOKS)

@@ -1,0 +1,41 @@
+# Placement
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+# Place roughly, then stitch the scan chains by location
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# Buffer every port, as sign-off asks, once scan_out leaves its tie cells
+buffer_ports -inputs -outputs
+
+# Place for timing with the chains in
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Join the supply pins of the buffers that placement added
+global_connect
+
+# Report timing and area at the slow corner
+set reports $::env(REPORTS)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+report_design_area > $reports/place_area.rpt
+set summary [open $reports/place_summary.txt w]
+puts $summary "setup_wns_ns [sta::worst_slack -max]"
+puts $summary "setup_tns_ns [sta::total_negative_slack -max]"
+puts $summary "hold_wns_ns [sta::worst_slack -min]"
+puts $summary "hold_tns_ns [sta::total_negative_slack -min]"
+close $summary
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v
