@@ -58,7 +58,14 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=strobe35",
+      "+test=strobe34",
+      "+test=reset_mid",
+      "+test=backpressure",
+      "+test=resteer",
+      "+test=srp",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

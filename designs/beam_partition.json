@@ -43,7 +43,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=strobe35",
+      "+test=tables",
+      "+test=reset_mid",
+      "+test=pass",
+      "+test=grid_half",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",
