@@ -66,6 +66,7 @@ module steering_control
   logic        head_waits;
   logic        pop;
   logic        read_outstanding;
+  logic [31:0] issue_data;
 
   // Capture the PDM bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +143,7 @@ module steering_control
     end
   end
 
-  // Clamp delays on the way in
+  // Flag long delays on the way in
   always_comb begin
     push_entry.steer = queue_steer;
     push_entry.write = queue_write;
@@ -150,26 +151,14 @@ module steering_control
     push_entry.target = queue_target;
     push_entry.half = queue_half;
     push_entry.data = queue_data;
-    push_clamped = 1'b0;
     case (queue_target)
       TARGET_COEFFICIENT: push_entry.word = {2'b00, queue_word[5:0]};
       TARGET_LOBE_DELAY:  push_entry.word = {3'b000, queue_word[4:0]};
       default:            push_entry.word = queue_word;
     endcase
-    if (queue_write && !queue_steer) begin
-      if (queue_target == TARGET_GRID || (queue_target == TARGET_LOBE_DELAY && !queue_half)) begin
-        if (queue_data[15:5] > 11'(MAX_DELAY)) begin
-          push_entry.data[15:0] = {4'b0000, 7'(MAX_DELAY), queue_data[4:0]};
-          push_clamped = 1'b1;
-        end
-      end
-      if (queue_target == TARGET_GRID) begin
-        if (queue_data[31:21] > 11'(MAX_DELAY)) begin
-          push_entry.data[31:16] = {4'b0000, 7'(MAX_DELAY), queue_data[20:16]};
-          push_clamped = 1'b1;
-        end
-      end
-    end
+    push_clamped = queue_write && !queue_steer && (
+                     (queue_target == TARGET_GRID && (too_long(queue_data[15:5]) || too_long(queue_data[31:21])))
+                     || (queue_target == TARGET_LOBE_DELAY && !queue_half && too_long(queue_data[15:5])));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,6 +222,19 @@ module steering_control
     end
   end
 
+  // Clamp long delays as they leave the queue. The sticky error was already set
+  // on entry, and clamping here keeps the register inputs short.
+  always_comb begin
+    issue_data = head_entry.data;
+    if (head_entry.write && (head_entry.target == TARGET_GRID
+                             || (head_entry.target == TARGET_LOBE_DELAY && !head_entry.half))) begin
+      issue_data[15:0] = clamp_delay(head_entry.data[15:0]);
+    end
+    if (head_entry.write && head_entry.target == TARGET_GRID) begin
+      issue_data[31:16] = clamp_delay(head_entry.data[31:16]);
+    end
+  end
+
   // Launch the four broadcast words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,10 +257,22 @@ module steering_control
           broadcast[p][BC_TARGET_LSB +: 2] <= head_entry.target;
           broadcast[p][BC_ADDRESS_LSB +: 8] <= head_entry.word;
           broadcast[p][BC_HALF] <= head_entry.half;
-          broadcast[p][BC_DATA_LSB +: 32] <= head_entry.data;
+          broadcast[p][BC_DATA_LSB +: 32] <= issue_data;
         end
       end
     end
   end
+
+  function automatic logic too_long(input logic [10:0] integer_part);
+    return integer_part > 11'(MAX_DELAY);
+  endfunction
+
+  function automatic logic [15:0] clamp_delay(input logic [15:0] delay);
+    if (too_long(delay[15:5])) begin
+      return {4'b0000, 7'(MAX_DELAY), delay[4:0]};
+    end else begin
+      return delay;
+    end
+  endfunction
 
 endmodule
