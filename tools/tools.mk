@@ -12,6 +12,10 @@ EQUIV_TOOL := eqcheck
 SYNTH := $(SYNTH_TOOL) tools/synth.tcl
 PNR := $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
+# Equivalence writes its own reference and job, and proves within this many seconds
+EQUIV := $(PYTHON) tools/equivalence.py
+EQUIV_BUDGET := 1800
+
 # Tool-only commands that the stage scripts source after the constraints
 export PNR_HOOKS := tools/laypnr_hooks.tcl
 
