@@ -30,6 +30,11 @@ export RTL_DEFINES := $(call rtl_part,defines)
 RTL_LIST := $(call rtl_part,source)
 export SDC ?= constraints/$(LEVEL).sdc
 
+# Floorplan planner and checks, which a level's config may replace with its own
+FLOORPLAN_PLANNER ?= scripts/floorplan.py
+FLOORPLAN_CHECK ?= scripts/check_floorplan.py
+FLOORPLAN_SELFTEST ?= scripts/check_floorplan_selftest.py
+
 # Stage results
 export NETLIST := $(OUT)/synth.v
 export PLAN := $(OUT)/floorplan_plan.tcl
@@ -37,13 +42,15 @@ FLOORPLAN := $(OUT)/floorplan
 SCAN := $(OUT)/scan
 PDN := $(OUT)/pdn
 PLACE := $(OUT)/place
+GROUTE := $(OUT)/groute
 ABSTRACT := $(OUT)/abstract
 
 # Settings that each layout stage hashes
 LAYOUT_SETTINGS = $(foreach name,$(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/$(LEVEL)/config.mk),$(name)=$($(name)))
 KIT_SETTINGS = $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(WIRE_RC) \
   $(SCAN_FLOPS) $(PNR_DONT_USE) $(TIE_HIGH) $(TIE_LOW) $(THREADS)
-LAYOUT_SCRIPTS := flow/common/open.tcl flow/kit.mk flow/kit_tracks.tcl tools/tools.mk $(PNR_HOOKS) flow/$(LEVEL)/config.mk
+LAYOUT_SCRIPTS := flow/common/open.tcl flow/kit.mk flow/kit_tracks.tcl tools/tools.mk $(PNR_HOOKS) flow/$(LEVEL)/config.mk \
+  $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW)
 
 # Run a stage with its log and its run time
 define run_stage
@@ -53,7 +60,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place abstract check-floorplan check-selftest ci early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute pictures eqcheck eqcheck-selftest abstract views check-floorplan check-selftest ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -61,12 +68,13 @@ floorplan: $(FLOORPLAN).odb
 scan: $(SCAN).odb
 pdn: $(PDN).odb
 place: $(PLACE).odb
+groute: $(GROUTE).odb
 abstract: $(ABSTRACT).lef
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)"; exit 1; }
-	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_LIST) $(RTL_FILES) $(SDC) \
+	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_LIST) $(RTL_FILES) $(SDC) $(BLOCK_LIBS_SLOW) \
 	  --values "$(TOOL_VERSIONS)" $(TOP) $(MACROS) $(SYNTH_EFFORT) $(RESET_PORT) "$(SYNTH_DONT_USE)" \
 	  "$(RTL_INCLUDES)" "$(RTL_DEFINES)" $(KIT_SETTINGS)
 
@@ -77,12 +85,13 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 # Floorplan: plan in Python, build in the layout tool
 $(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
-	@$(PYTHON) scripts/stamp.py $@ --files $(NETLIST) $(SDC) $(RTL_FILES) scripts/floorplan.py scripts/rtl_units.py flow/common/floorplan.tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(NETLIST) $(SDC) $(RTL_FILES) $(FLOORPLAN_PLANNER) scripts/rtl_units.py flow/common/floorplan.tcl \
+	  $(wildcard $(LEVEL_DIR)/floorplan.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
 $(FLOORPLAN).odb: $(STAMPS)/floorplan.sha
 	rm -f $(FLOORPLAN).odb $(FLOORPLAN).def
-	$(call run_stage,floorplan_plan,$(PYTHON) scripts/floorplan.py --netlist $(NETLIST) --tcl $(PLAN))
+	$(call run_stage,floorplan_plan,$(PYTHON) $(FLOORPLAN_PLANNER) --netlist $(NETLIST) --tcl $(PLAN))
 	$(call run_stage,floorplan,STAGE_OUT=$(FLOORPLAN) $(PNR) flow/common/floorplan.tcl)
 
 # Scan flop swap, ahead of the power grid
@@ -105,12 +114,48 @@ $(PDN).odb: $(STAMPS)/pdn.sha
 
 # Placement with scan stitching
 $(STAMPS)/place.sha: FORCE | $(PDN).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC) flow/common/place.tcl flow/common/scan_stitch.tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC) flow/common/place.tcl flow/common/scan_stitch.tcl \
+	  $(wildcard $(LEVEL_DIR)/place.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
 $(PLACE).odb: $(STAMPS)/place.sha
 	rm -f $(PLACE).odb $(PLACE).def $(PLACE).v
 	$(call run_stage,place,STAGE_IN=$(PDN).odb STAGE_OUT=$(PLACE) $(PNR) flow/common/place.tcl)
+
+# Global route after placement, for congestion and wire-based timing
+$(STAMPS)/groute.sha: FORCE | $(PLACE).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def $(SDC) flow/common/groute.tcl $(wildcard $(LEVEL_DIR)/groute.tcl) $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
+
+$(GROUTE).odb: $(STAMPS)/groute.sha
+	rm -f $(GROUTE).odb $(GROUTE).guide
+	$(call run_stage,groute,STAGE_IN=$(PLACE).odb STAGE_OUT=$(GROUTE) $(PNR) flow/common/groute.tcl)
+
+# Pictures of the placed design and of its congestion at global route
+IMAGES ?= doc/images
+RUN_ID ?=
+pictures: $(GROUTE).odb
+	$(call run_stage,picture_place,$(PYTHON) scripts/layout_picture.py placement --def $(PLACE).def \
+	  --lef $(STDCELL_LEF) $(MACRO_LEFS) --out $(IMAGES)/$(LEVEL)_place.png --run "$(RUN_ID)")
+	$(call run_stage,picture_congestion,$(PYTHON) scripts/layout_picture.py congestion --def $(PLACE).def \
+	  --gcells $(REPORTS)/groute_gcells.csv --table $(REPORTS)/groute_congestion.txt \
+	  --lef $(STDCELL_LEF) $(MACRO_LEFS) --out $(IMAGES)/$(LEVEL)_congestion.png --run "$(RUN_ID)")
+
+# Equivalence of the placed netlist with the RTL in the functional mode (scan enable held at 0)
+eqcheck: $(PLACE).odb
+	$(call run_stage,eqcheck,$(EQUIV) --top $(TOP) --netlist $(PLACE).v --work $(OUT)/eqcheck \
+	  --rtl $(RTL_FILES) --include $(RTL_INCLUDES) --define $(RTL_DEFINES) \
+	  --libs $(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --stages $(OUT)/synth/stages \
+	  --clock $(CLOCK_PORT) --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUT) \
+	  --budget $(EQUIV_BUDGET) --threads $(THREADS))
+
+# Equivalence must find a netlist with one gate changed
+eqcheck-selftest: $(PLACE).odb
+	$(call run_stage,eqcheck_selftest,$(EQUIV) --top $(TOP) --netlist $(PLACE).v --work $(OUT)/eqcheck_selftest \
+	  --rtl $(RTL_FILES) --include $(RTL_INCLUDES) --define $(RTL_DEFINES) \
+	  --libs $(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --stages $(OUT)/synth/stages \
+	  --clock $(CLOCK_PORT) --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUT) \
+	  --budget $(EQUIV_BUDGET) --threads $(THREADS) --damage sg13g2_nand2_1:sg13g2_nor2_1)
 
 # Abstract for the top's floorplan
 $(STAMPS)/abstract.sha: FORCE | $(PLACE).odb
@@ -121,26 +166,46 @@ $(ABSTRACT).lef: $(STAMPS)/abstract.sha
 	rm -f $@
 	$(call run_stage,abstract,STAGE_IN=$(PLACE).odb STAGE_OUT=$(ABSTRACT) $(PNR) flow/common/abstract.tcl)
 
+# Views of the placed partition for the top: its abstract and one timing view per corner, each in a session of its own
+VIEWS := $(OUT)/views
+VIEW_CORNERS := slow typ fast
+views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
+
+$(VIEWS)/$(LEVEL).lef: $(ABSTRACT).lef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(LEVEL)_%.lib: $(PLACE).odb flow/common/timing_view.tcl $(SDC)
+	mkdir -p $(VIEWS)
+	rm -f $@
+	$(call run_stage,view_$*,STAGE_IN=$(PLACE).odb CORNER=$* VIEW=$@ $(PNR) flow/common/timing_view.tcl)
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE).odb
-	$(call run_stage,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def $(PLACE).def --stage placed)
+	$(call run_stage,check_floorplan,$(PYTHON) $(FLOORPLAN_CHECK) --def $(PLACE).def --stage placed)
 
 # CI: placed design checks, the constraints read clean, the floorplan targets
 ci: $(PLACE).odb
 	$(call run_stage,ci_checks,STAGE_IN=$(PLACE).odb $(PNR) flow/common/ci_checks.tcl)
 	$(PYTHON) scripts/check_constraints_log.py $(LOGS)/ci_checks.log
-	$(call run_stage,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def $(PLACE).def --stage placed)
+	$(call run_stage,check_floorplan,$(PYTHON) $(FLOORPLAN_CHECK) --def $(PLACE).def --stage placed)
 	@echo "ci: $(LEVEL) placed design for the early sign-off run: $(PLACE).def"
 
 # The checks above, each fed damaged copies of the placed design, must fail
 check-selftest: $(PLACE).odb
-	$(call run_stage,check_selftest_floorplan,$(PYTHON) scripts/check_floorplan_selftest.py --def $(PLACE).def --out $(OUT)/selftest)
+	$(call run_stage,check_selftest_floorplan,$(PYTHON) $(FLOORPLAN_SELFTEST) --def $(PLACE).def --out $(OUT)/selftest)
 	$(call run_stage,check_selftest_ci,$(PYTHON) scripts/ci_selftest.py --pnr "$(PNR)" --odb $(PLACE).odb --sdc $(SDC) --out $(OUT)/selftest)
 
 # Early sign-off on the placed DEF
 early: ci
 	@test -f signoff/$(LEVEL).toml || { echo "early: signoff/$(LEVEL).toml is missing"; exit 1; }
-	signoff run signoff/$(LEVEL).toml --early $(PLACE).def
+	$(call run_stage,early,signoff run signoff/$(LEVEL).toml --early $(PLACE).def --out $(BUILD_ROOT)/signoff/$(LEVEL).early -j $(THREADS))
+
+# CI: the flow through placement, its checks, equivalence and the early sign-off run, timed as a whole
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci eqcheck early; \
+	echo "ci-flow: $(LEVEL) passed in $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee $(REPORTS)/ci_flow_runtime.txt
 
 clean-level:
 	rm -rf $(OUT)

@@ -25,6 +25,12 @@ if {![info exists timing_view] || !$timing_view} {
 }
 set_load 0.010 [all_outputs]
 
+# SRAM read data
+# The SRAM views that sign-off reads limit A_DOUT to 6.4e-14 pF, which no cell meets. The kit's datasheet
+# gives 0.064 pF, where the SRAMs' delay tables end, so the read data pins are held to that.
+set sram_outputs [get_pins -of_objects [get_cells -filter {ref_name =~ RM_IHPSG13_*}] -filter {direction == output}]
+set_max_capacitance 0.064 $sram_outputs
+
 # Budget origin
 # Port delays count from the mean clock arrival at the partition's registers. Before the tree this is
 # the clock edge itself.

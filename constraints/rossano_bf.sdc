@@ -21,6 +21,12 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# SRAM read data
+# The SRAM views that sign-off reads limit A_DOUT of the 256x48 to 6.4e-14 pF, which no cell meets. The kit's
+# datasheet gives 0.064 pF, where the SRAMs' delay tables end, so the read data pins are held to that.
+set sram_outputs [get_pins -of_objects [get_cells -filter {ref_name =~ RM_IHPSG13_*}] -filter {direction == output}]
+set_max_capacitance 0.064 $sram_outputs
+
 # Budget origin
 # Port delays count from the mean clock arrival at the strip's registers. Before the tree this is the
 # clock edge itself.
@@ -65,8 +71,9 @@ set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # Asynchronous reset
-# Bound rst_n to one functional period on its way to every register that it clears, and drop its removal
-# check. It asserts at any time, and its release comes through reset_sync, or in the test modes from the
-# tester while the clock is stopped.
-set_max_delay -ignore_clock_latency 7.2338 -from [get_ports rst_n]
+# Bound rst_n to the test modes' 20 ns period on its way to every register that it clears, and drop its
+# removal check. It asserts at any time. In functional mode it reaches only reset_sync's clear pins, and
+# its release comes two edges later from the synchronizer. In the test modes it passes the bypass to
+# every register, and the tester releases it while the clock is stopped.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -3,19 +3,30 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
-# Take the views that sign-off reads: the flow platform's, then the kit's SRAM folder
+# Take the LEF views that sign-off reads: the flow platform's, then the kit's SRAM folder
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-export STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
 export SITE := CoreSite
 
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(KIT_SRAM)/$(1)/$(2)))
-export MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef))
-export MACRO_LIBS_SLOW = $(foreach m,$(MACROS),$(call macro_view,lib,$(m)_slow_1p08V_125C.lib))
+# A hardened block's own views come from the level's config (BLOCK_LEFS, BLOCK_LIBS_SLOW)
+export MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_view,lef,$(m).lef)) $(BLOCK_LEFS)
+
+# Timing corners
+# The platform's SRAM Liberty limits A_DOUT to 6.4e-14 pF, which no cell meets, so repair would buffer every
+# read data bit. The kit's own copy differs from it only in that limit (0.064 pF), and the flow reads it.
+# Sign-off reads the platform's copy, and the SDC holds the pins to 0.064 pF.
+kit_macro_libs = $(foreach m,$(MACROS),$(firstword $(wildcard $(KIT_SRAM)/lib/$(m)_$(1).lib $(PLATFORM_DIR)/lib/$(m)_$(1).lib)))
+export STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STDCELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export STDCELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS_SLOW = $(call kit_macro_libs,slow_1p08V_125C) $(BLOCK_LIBS_SLOW)
+export MACRO_LIBS_TYP = $(call kit_macro_libs,typ_1p20V_25C)
+export MACRO_LIBS_FAST = $(call kit_macro_libs,fast_1p32V_m55C)
 
 # Scan flops that replace the plain ones
 export SCAN_FLOPS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \

@@ -39,8 +39,19 @@ def break_chain(text):
 
 
 def loosen_enable(text):
-    """Take one flop's scan enable pin off its net."""
-    return re.sub(r" \( (\S+) SCE \)", "", text, count=1)
+    """Take one scan flop's scan enable pin off its net."""
+    flop = re.search(r"^\s*- (\S+) sg13g2_sdf\S* ", text, re.M)
+    if flop is None:
+        return text
+    return text.replace(f" ( {flop.group(1)} SCE )", "", 1)
+
+
+def loosen_gate_enable(text):
+    """Take one clock gate's test enable off its net."""
+    gate = re.search(r"^\s*- (\S+) sg13g2_slgcp_1 ", text, re.M)
+    if gate is None:
+        return text
+    return text.replace(f" ( {gate.group(1)} SCE )", "", 1)
 
 
 CASES = [
@@ -50,6 +61,7 @@ CASES = [
     ("clock_on_north_edge", clock_north, "south pins"),
     ("chain_broken", break_chain, "chain"),
     ("enable_loose", loosen_enable, "scan enables"),
+    ("gate_enable_loose", loosen_gate_enable, "clock gate test enables"),
 ]
 
 

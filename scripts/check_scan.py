@@ -66,7 +66,8 @@ def check(design, settings):
     # Walk each chain from scan_in[j] to scan_out[j]
     lengths = []
     visited = set()
-    for chain in range(chains):
+    first = int(settings.get("SCAN_FIRST_CHAIN") or 0)
+    for chain in range(first, first + chains):
         start = design.pins.get(f"{scan_in}[{chain}]")
         if start is None:
             results.append((False, f"chain {chain}: no port {scan_in}[{chain}]"))
@@ -120,12 +121,17 @@ def check(design, settings):
         results.append((False, f"no port {settings['SCAN_ENABLE']}"))
     else:
         _, tree = netlist.spread(enable.net, through_inverters=True)
-        gate = settings.get("CLOCK_GATE_CELL", "")
-        enabled = [name for name, component in design.components.items()
-                   if component.master in scan_masters or component.master == gate]
-        loose = [name for name in enabled if tree.get(netlist.net_of_pin.get((name, "SCE")), 1) % 2]
-        results.append((not loose, f"scan enables off {settings['SCAN_ENABLE']}: {len(loose)} of {len(enabled)}"
+        flops_enabled = sorted(name for name, component in design.components.items() if component.master in scan_masters)
+        loose = [name for name in flops_enabled if tree.get(netlist.net_of_pin.get((name, "SCE")), 1) % 2]
+        results.append((not loose, f"scan enables off {settings['SCAN_ENABLE']}: {len(loose)} of {len(flops_enabled)}"
                         + (f", such as {loose[0]}" if loose else "")))
+
+        # Clock gates pass the clock in shift only with their test enable on scan_en
+        gate = settings["CLOCK_GATE_CELL"]
+        gates = sorted(name for name, component in design.components.items() if component.master == gate)
+        loose = [name for name in gates if tree.get(netlist.net_of_pin.get((name, "SCE")), 1) % 2]
+        results.append((not loose, f"clock gate test enables off {settings['SCAN_ENABLE']}: {len(loose)} of "
+                        f"{len(gates)} {gate}" + (f", such as {loose[0]}" if loose else "")))
     return results
 
 

@@ -36,6 +36,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# SRAM read data
+[[timing.macro_pin]]
+name = ["u_store.u_bank_a.u_macro/A_DOUT[*]", "u_store.u_bank_b.u_macro/A_DOUT[*]",
+        "u_grid.u_sram.u_macro/A_DOUT[*]", "u_coefficients.u_sram.u_macro/A_DOUT[*]"]
+reason = "the SRAM Liberty limits A_DOUT to 6.4e-14 pF, which no cell meets; the kit's datasheet and the delay tables reach 0.064 pF, and the SDC holds the pins to that"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,12 +19,12 @@ sdc = ["constraints/rossano_bf_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rossano_bf_capture.sdc"]
 
-# Hardened partition
+# Hardened partition: the abstract that the top's layout is made with, and one timing view per corner
 [[macro]]
 name = "beam_partition"
-lef = "build/beam_partition/beam_partition.lef"
+lef = "build/beam_partition/views/beam_partition.lef"
 gds = "build/beam_partition/final.gds"
-lib = { slow = "build/beam_partition/beam_partition_slow.lib", typical = "build/beam_partition/beam_partition_typ.lib", fast = "build/beam_partition/beam_partition_fast.lib" }
+lib = { slow = "build/beam_partition/views/beam_partition_slow.lib", typical = "build/beam_partition/views/beam_partition_typ.lib", fast = "build/beam_partition/views/beam_partition_fast.lib" }
 
 # SRAMs of the strip
 [[macro]]
@@ -32,6 +32,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# SRAM read data
+[[timing.macro_pin]]
+name = ["u_canceller.u_coefficients.u_macro/A_DOUT[*]"]
+reason = "the 256x48 Liberty that sign-off reads limits A_DOUT to 6.4e-14 pF, which no cell meets; the kit's datasheet and the delay tables reach 0.064 pF, and the SDC holds the pins to that"
 
 # SRAMs inside the partition
 [[macro]]

@@ -3,21 +3,22 @@
 # Synthesis
 export MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export RESET_PORT := rst_n
+export CLOCK_PORT := clk
 export SYNTH_EFFORT := medium
-# Register enables become clock gates, each with scan_en as its test enable
+# Register enables become clock gates, and the scan stage puts their test enables on scan_en
 export CLOCK_GATING := 1
 
 # Floorplan
 # The width takes two 784.48 um SRAMs side by side, a 77 um channel between them
 # for the clock and test pins, and 2 um margins: 1650 um.
 # The height follows from 52% utilization, cells and SRAMs over the core, on the
-# final layout. The SRAMs take 3 x 784.48 x 118.78 + 784.48 x 64.36 = 330,031 um2,
-# and the first placement of the full RTL (32,929 cells from synthesis) holds
-# 766,655 um2 of cells, 881,650 um2 with the clock tree and repairs still to come:
-#   height = (881,650 + 330,031) / (0.52 x 1645.44) + 6 = 1422 um, rounded to 1425.
+# final layout. The SRAMs take 3 x 784.48 x 118.78 + 784.48 x 64.36 = 330,031 um2.
+# At 3 lanes with clock gating (20,510 cells from synthesis) placement holds
+# 637,655 um2 of cells, 733,303 um2 with the clock tree and repairs still to come:
+#   height = (733,303 + 330,031) / (0.52 x 1645.44) + 6 = 1249 um, rounded to 1250.
 # check_floorplan prints the height again after each placement.
 export DIE_WIDTH := 1650
-export DIE_HEIGHT := 1425
+export DIE_HEIGHT := 1250
 export CORE_MARGIN := 2
 export UTILIZATION := 52
 export UTILIZATION_TOLERANCE := 2
@@ -46,6 +47,8 @@ export PIN_BAND_GAP := 10
 # Metal1 is left to the cells' pins and rails.
 export SIGNAL_LAYERS := Metal2-Metal5
 export SUPPLY_PIN_LAYER := TopMetal1
+# Global route keeps back this share of each layer for pin access and vias in detailed routing.
+export ROUTE_LAYER_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 
 # Power grid
 export SUPPLY_NETS := VDD VSS

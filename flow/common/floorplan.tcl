@@ -55,6 +55,11 @@ foreach pin $pins {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
+# Level's own floorplan steps
+if {[file exists $::env(LEVEL_DIR)/floorplan.tcl]} {
+  source $::env(LEVEL_DIR)/floorplan.tcl
+}
+
 report_design_area
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

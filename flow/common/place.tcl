@@ -2,6 +2,11 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
+# Level's own steps ahead of placement
+if {[file exists $::env(LEVEL_DIR)/place.tcl]} {
+  source $::env(LEVEL_DIR)/place.tcl
+}
+
 # Place roughly, then stitch the scan chains by location
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
@@ -26,11 +31,21 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 report_design_area > $reports/place_area.rpt
+
+# Report the worst SRAM read path, which the SRAMs' clock-to-output sets
+set memories [get_cells -quiet -filter "is_memory == 1"]
+if {[llength $memories] == 0} {
+  error "place: no SRAM found for the read path report"
+}
+report_checks -path_delay max -from $memories -group_path_count 5 -fields {slew capacitance fanout} > $reports/place_sram_read.rpt
+set read_path [find_timing_paths -from $memories -path_delay max]
+
 set summary [open $reports/place_summary.txt w]
 puts $summary "setup_wns_ns [sta::worst_slack -max]"
 puts $summary "setup_tns_ns [sta::total_negative_slack -max]"
 puts $summary "hold_wns_ns [sta::worst_slack -min]"
 puts $summary "hold_tns_ns [sta::total_negative_slack -min]"
+puts $summary "sram_read_slack_ns [get_property $read_path slack]"
 close $summary
 report_design_area
 report_worst_slack -max

@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
+# Number the chains from the level's first scan port: the top's own follow its partitions'
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+
 # Collect the scan flops and where they stand
 set flops {}
 foreach inst [$block getInsts] {
@@ -67,7 +70,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Link scan_in, each flop's output to the next flop's scan data, and the last flop to scan_out
-  set previous [port_net $block "$::env(SCAN_IN)\[$chain\]"]
+  set previous [port_net $block "$::env(SCAN_IN)\[[expr {$first_chain + $chain}]\]"]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
@@ -79,7 +82,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Take scan_out off its tie cell and onto the chain
-  set port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+  set port [$block findBTerm "$::env(SCAN_OUT)\[[expr {$first_chain + $chain}]\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
@@ -97,5 +100,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   $port connect $previous
-  puts "scan: chain $chain holds [llength $order] flops"
+  puts "scan: chain [expr {$first_chain + $chain}] holds [llength $order] flops"
 }

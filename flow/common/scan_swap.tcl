@@ -47,6 +47,33 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped $swapped flops"
 
+# Put every clock gate's test enable on the scan enable
+# Synthesis ties the test enable of the gates that it infers to 0, which would stop their clocks in shift.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  incr gates
+  set pin [$inst findITerm SCE]
+  set old [$pin getNet]
+  if {$old eq $enable} {
+    continue
+  }
+  if {$old ne "NULL"} {
+    foreach driver [$old getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ni $::env(TIE_CELLS)} {
+        error "scan: clock gate [$inst getName] has its test enable on logic ([[$driver getInst] getName]), not on a constant"
+      }
+    }
+    $pin disconnect
+  }
+  $pin connect $enable
+  incr moved
+}
+puts "scan: $gates clock gates, $moved test enables moved from a constant to $::env(SCAN_ENABLE)"
+
 # Fail on any register left without scan
 set plain 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,22 @@
+# Timing view of one corner
+
+# Load one corner only, since with several loaded every view takes the slow corner's clock-to-output
+set corner [string toupper $::env(CORNER)]
+read_liberty $::env(STDCELL_LIB_$corner)
+foreach lib $::env(MACRO_LIBS_$corner) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+
+# Read the constraints without the input drivers, which the view would count into every arc
+set timing_view 1
+puts "constraints: reading $::env(SDC)"
+read_sdc $::env(SDC)
+puts "constraints: done"
+source $::env(WIRE_RC)
+
+# Write the view from the placement's wire estimate
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) $::env(VIEW)
