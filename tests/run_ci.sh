@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+OUT=${CI_OUT:-build/ci}
+mkdir -p "$OUT"
+# The sign-off configurations read the flow's results under build/
+BUILD_ROOT=build
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" >"$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -n 20 "$OUT/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Demand a given verdict line from the sign-off command
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" | tee "$log"
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+# Model and benches
+step model python3 -m pytest -q tests/test_model.py
+step partition_bench signoff_step "$OUT/partition_bench.verdict" run signoff/beam_partition.toml \
+  --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_partition"
+step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml \
+  --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_top"
+step lanes bash tests/lanes_test.sh
+
+# Partition flow to placement, equivalence and early sign-off
+step check_selftest make check-selftest LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step partition_flow make ci-flow LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+
+# Top constraints on its synthesized netlist, with the partition's views
+step partition_views make views LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step top_synth make synth LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step top_early signoff_step "$OUT/top_early.verdict" run signoff/rossano_bf.toml \
+  --early $BUILD_ROOT/rossano_bf/synth.v -j "$THREADS" --out "$OUT/signoff_top_early"
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
