@@ -19,8 +19,12 @@ module combiner
 
   logic                                   beam_valid;
   logic [ROUND_BITS-1:0]                  round;
-  logic [LANES-1:0][33:0]                 beam_sum;
-  logic [LOBE_LANES-1:0][2:0][32:0]       beam_difference;
+  logic [LANES-1:0][17:0]                 sum_low;
+  logic [LANES-1:0][17:0]                 sum_high;
+  logic [LOBE_LANES-1:0][2:0][6:0]        difference_round;
+  logic [LOBE_LANES-1:0][2:0][16:0]       difference_high;
+  logic [LANES-1:0][34:0]                 beam_sum;
+  logic [LOBE_LANES-1:0][2:0][34:0]       blocking_value;
   logic [PARTITIONS-1:0]                  is_answer;
   logic [63:0]                            answer;
 
@@ -58,17 +62,27 @@ module combiner
     end
   end
 
+  // Keep the low and high halves apart, so that no carry runs across the whole word before the
+  // sum register. The rounding stage joins them. A difference is rounded in its low half already,
+  // since the shift drops all of that half but its carry.
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      beam_sum[j] <= 34'(signed'(partial[0][LANE_WIDTH * j +: LANE_WIDTH]))
-                   + 34'(signed'(partial[1][LANE_WIDTH * j +: LANE_WIDTH]))
-                   + 34'(signed'(partial[2][LANE_WIDTH * j +: LANE_WIDTH]))
-                   + 34'(signed'(partial[3][LANE_WIDTH * j +: LANE_WIDTH]));
+      sum_low[j] <= 18'(partial[0][LANE_WIDTH * j +: 16])
+                  + 18'(partial[1][LANE_WIDTH * j +: 16])
+                  + 18'(partial[2][LANE_WIDTH * j +: 16])
+                  + 18'(partial[3][LANE_WIDTH * j +: 16]);
+      sum_high[j] <= 18'(signed'(partial[0][LANE_WIDTH * j + 16 +: 16]))
+                   + 18'(signed'(partial[1][LANE_WIDTH * j + 16 +: 16]))
+                   + 18'(signed'(partial[2][LANE_WIDTH * j + 16 +: 16]))
+                   + 18'(signed'(partial[3][LANE_WIDTH * j + 16 +: 16]));
     end
     for (int j = 0; j < LOBE_LANES; j++) begin
       for (int c = 0; c < 3; c++) begin
-        beam_difference[j][c] <= 33'(signed'(partial[c][LANE_WIDTH * j +: LANE_WIDTH]))
-                               - 33'(signed'(partial[c + 1][LANE_WIDTH * j +: LANE_WIDTH]));
+        difference_round[j][c] <= 7'((18'(signed'({2'b00, partial[c][LANE_WIDTH * j +: 16]}))
+                                      - 18'(signed'({2'b00, partial[c + 1][LANE_WIDTH * j +: 16]}))
+                                      + 18'sd1024) >>> 11);
+        difference_high[j][c] <= 17'(signed'(partial[c][LANE_WIDTH * j + 16 +: 16]))
+                               - 17'(signed'(partial[c + 1][LANE_WIDTH * j + 16 +: 16]));
       end
     end
   end
@@ -93,16 +107,29 @@ module combiner
     end
   end
 
+  // Join the halves
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      beam_sum[j] = (35'(signed'(sum_high[j])) <<< 16) + 35'(sum_low[j]);
+    end
+    for (int j = 0; j < LOBE_LANES; j++) begin
+      for (int c = 0; c < 3; c++) begin
+        blocking_value[j][c] = (35'(signed'(difference_high[j][c])) <<< 5)
+                             + 35'(signed'(difference_round[j][c]));
+      end
+    end
+  end
+
   // Round and saturate the beam values
   always_ff @(posedge clk) begin
     for (int j = 0; j < LOBE_LANES; j++) begin
-      lobe_fixed[j] <= saturate_24((35'(signed'(beam_sum[j])) + 35'sd512) >>> 10);
+      lobe_fixed[j] <= saturate_24((signed'(beam_sum[j]) + 35'sd512) >>> 10);
       for (int c = 0; c < 3; c++) begin
-        lobe_blocking[j][c] <= saturate_16((35'(signed'(beam_difference[j][c])) + 35'sd1024) >>> 11);
+        lobe_blocking[j][c] <= saturate_16(signed'(blocking_value[j][c]));
       end
     end
     for (int j = 0; j < LANES; j++) begin
-      direction_value[j] <= saturate_16((35'(signed'(beam_sum[j])) + 35'sd4096) >>> 13);
+      direction_value[j] <= saturate_16((signed'(beam_sum[j]) + 35'sd4096) >>> 13);
     end
   end
 

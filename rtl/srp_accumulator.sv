@@ -51,7 +51,7 @@ module srp_accumulator
 
   logic        a_valid;
   logic [6:0]  a_direction;
-  logic [15:0] a_value;
+  logic [15:0] a_magnitude;
   logic        b_valid;
   logic [6:0]  b_direction;
   logic [15:0] b_high_high;
@@ -62,16 +62,24 @@ module srp_accumulator
   logic [31:0] c_square;
   logic        d_valid;
   logic [6:0]  d_direction;
-  logic [31:0] d_shifted;
-  logic [31:0] d_old;
+  logic [15:0] d_shifted_high;
+  logic [15:0] d_old_high;
+  logic [16:0] d_sum_low;
   logic        e_valid;
   logic [6:0]  e_direction;
   logic [31:0] e_power;
   logic        e_last;
+  logic        f_valid;
+  logic        f_last;
+  logic        f_greater;
+  logic [6:0]  f_direction;
+  logic [31:0] f_power;
   logic        finish;
   logic        finish_late;
-  logic [15:0] magnitude;
-  logic [32:0] power_sum;
+  logic [3:0]  shift_held;
+  logic [31:0] shifted;
+  logic [31:0] previous;
+  logic [16:0] sum_high;
 
   logic        bank;
   logic        port_enable;
@@ -188,9 +196,11 @@ module srp_accumulator
     end
   end
 
-  // Square, shift and accumulate
-  assign magnitude = a_value[15] ? 16'(-signed'(a_value)) : a_value;
-  assign power_sum = {1'b0, d_old} + {1'b0, d_shifted};
+  // Square, shift and add to the old power in halves, the low half as it leaves the SRAM register
+  // and the high half with its carry a cycle later. The first samples of a frame add to zero.
+  assign shifted = c_square >> shift_held;
+  assign previous = sample_first ? '0 : sram_q;
+  assign sum_high = {1'b0, d_old_high} + {1'b0, d_shifted_high} + 17'(d_sum_low[16]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,29 +222,45 @@ module srp_accumulator
 
   always_ff @(posedge clk) begin
     a_direction <= issue_direction;
-    a_value <= slot_value[0];
+    a_magnitude <= slot_value[0][15] ? 16'(-signed'(slot_value[0])) : slot_value[0];
     b_direction <= a_direction;
-    b_high_high <= magnitude[15:8] * magnitude[15:8];
-    b_high_low <= magnitude[15:8] * magnitude[7:0];
-    b_low_low <= magnitude[7:0] * magnitude[7:0];
+    b_high_high <= a_magnitude[15:8] * a_magnitude[15:8];
+    b_high_low <= a_magnitude[15:8] * a_magnitude[7:0];
+    b_low_low <= a_magnitude[7:0] * a_magnitude[7:0];
     c_direction <= b_direction;
     c_square <= {b_high_high, 16'd0} + {7'd0, b_high_low, 9'd0} + {16'd0, b_low_low};
+    // Copy the shift beside the shifter. It changes only at a frame start, long before the
+    // sample's first direction arrives.
+    shift_held <= shift;
     d_direction <= c_direction;
-    d_shifted <= c_square >> shift;
-    if (fetched_accumulate) begin
-      d_old <= sram_q;
-    end
+    d_shifted_high <= shifted[31:16];
+    d_old_high <= previous[31:16];
+    d_sum_low <= {1'b0, previous[15:0]} + {1'b0, shifted[15:0]};
     e_direction <= d_direction;
-    if (sample_first) begin
-      e_power <= d_shifted;
+    e_power <= sum_high[16] ? 32'hFFFFFFFF : {sum_high[15:0], d_sum_low[15:0]};
+  end
+
+  // Track the peak over the frame's last formations. The comparison has a cycle of its own, which
+  // is safe because directions leave the accumulator at least two cycles apart.
+  assign track_begin = sample_start && ((LANES == 3) ? next_index + 11'd2 == current_length
+                                                    : next_index + 11'd1 == current_length);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_valid <= 1'b0;
+      f_last <= 1'b0;
+      f_greater <= 1'b0;
     end else begin
-      e_power <= power_sum[32] ? 32'hFFFFFFFF : power_sum[31:0];
+      f_valid <= e_valid && sample_tracked;
+      f_last <= e_valid && e_last;
+      f_greater <= e_power > running_power;
     end
   end
 
-  // Track the peak over the frame's last formations
-  assign track_begin = sample_start && ((LANES == 3) ? next_index + 11'd2 == current_length
-                                                    : next_index + 11'd1 == current_length);
+  always_ff @(posedge clk) begin
+    f_direction <= e_direction;
+    f_power <= e_power;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,9 +269,9 @@ module srp_accumulator
     end else if (track_begin) begin
       running_power <= '0;
       running_direction <= '0;
-    end else if (e_valid && sample_tracked && e_power > running_power) begin
-      running_power <= e_power;
-      running_direction <= e_direction;
+    end else if (f_valid && f_greater) begin
+      running_power <= f_power;
+      running_direction <= f_direction;
     end
   end
 
@@ -263,7 +289,7 @@ module srp_accumulator
       leading_zeros <= 6'd32;
       peak_saturated <= 1'b0;
     end else begin
-      finish <= e_valid && e_last;
+      finish <= f_last;
       finish_late <= finish;
       pair_valid <= finish;
       if (finish) begin
@@ -358,11 +384,10 @@ module srp_accumulator
     .read_data(sram_data)
   );
 
-  // Register the SRAM output beside the macro
+  // Register the SRAM output beside the macro. It loads every cycle, with no enable in front of
+  // it, because each reader takes it exactly one cycle after the read.
   always_ff @(posedge clk) begin
-    if (read_accumulate || read_power) begin
-      sram_q <= sram_data;
-    end
+    sram_q <= sram_data;
   end
 
   function automatic logic [3:0] ceiling_log2(input logic [10:0] length);
