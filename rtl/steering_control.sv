@@ -60,6 +60,8 @@ module steering_control
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  queue_count;
+  logic [3:0]  count_up;
+  logic [3:0]  count_down;
   entry_t      head_entry;
   entry_t      push_entry;
   logic        push_clamped;
@@ -180,6 +182,11 @@ module steering_control
   assign pop = (queue_count != 4'd0) && ready && !scan_busy && (strobe_count != 6'd63)
                && !read_outstanding && !head_waits;
 
+  // Write the free tail slot in every cycle, and count from registers, so that
+  // the late register-port decode only selects.
+  assign count_up = queue_count + 4'd1;
+  assign count_down = queue_count - 4'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -189,14 +196,20 @@ module steering_control
       tail <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
+      if (!queue_full) begin
         queue[tail] <= push_entry;
+      end
+      if (queue_push) begin
         tail <= tail + 3'd1;
       end
       if (pop) begin
         head <= head + 3'd1;
       end
-      queue_count <= queue_count + {3'b000, queue_push} - {3'b000, pop};
+      if (queue_push && !pop) begin
+        queue_count <= count_up;
+      end else if (pop && !queue_push) begin
+        queue_count <= count_down;
+      end
     end
   end
 
