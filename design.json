@@ -59,13 +59,15 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=strobe35",
-      "+test=strobe34",
+      "+test=strobe_min",
+      "+test=strobe_below",
       "+test=reset_mid",
       "+test=backpressure",
       "+test=resteer",
       "+test=srp",
-      "+test=tables"
+      "+test=tables",
+      "+test=rounding",
+      "+test=reset_mid +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

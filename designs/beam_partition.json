@@ -44,12 +44,13 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=strobe35",
+      "+test=strobe_min",
       "+test=tables",
       "+test=reset_mid",
       "+test=pass",
       "+test=grid_half",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,9 +73,9 @@ First review
      - The shortest strobe interval was unbounded. At 33 cycles the idle
        window is empty and a table read hangs.
      - Moderate
-     - Shortest interval 35 cycles at 4 lanes. An early sample start is
+     - Shortest interval 25 cycles at 3 lanes (35 at 4). An early sample start is
        dropped and counted.
-     - Top bench ``strobe35`` and ``strobe34``.
+     - Top bench ``strobe_min`` and ``strobe_below``.
    * - R9
      - The freeze had no lower bound, so adaptation could resume in the middle
        of a re-steer.

@@ -93,7 +93,7 @@ PDM input
 ---------
 
 ``pdm_data`` is taken in each cycle in which ``pdm_strobe`` is high. Strobes
-must be at least 35 cycles apart at 4 lanes (25 at 3 lanes, 36 at 5) for every
+must be at least 25 cycles apart at the built 3 lanes (35 at 4 lanes, 36 at 5) for every
 sample to be formed. A shorter interval is allowed, and the sample starts that
 come too early are dropped as overruns, counted in ``OVERRUN_COUNT``. The
 register port keeps working at any strobe interval.
@@ -339,11 +339,11 @@ Partition ports
      - Broadcast of the western neighbour, one register stage
    * - ``partial_out``
      - out
-     - 136
-     - Own partials, from the output register
+     - 104
+     - Own partials, from the output register (32 x LANES + 8 bits)
    * - ``partial_pass_in``, ``partial_pass_out``
      - in, out
-     - 136 each
+     - 104 each
      - Partials of the western neighbour, one register stage
 
 Broadcast word:

@@ -96,8 +96,32 @@ Sizing parameter
 ----------------
 
 ``LANES`` in ``rossano_pkg`` sets the number of multiply-accumulate lanes in
-each partition, from 3 to 5, default 4. Every figure below that depends on it
-is derived in the package.
+each partition, from 3 to 5. Every figure below that depends on it is derived
+in the package. It is set to 3, the count that comes nearest the planned
+83,000 cells. The first synthesis of the partition, with clock gating, gave
+these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Partition cells (synthesis)
+     - Four partitions
+   * - 3
+     - 20,510
+     - 82,040
+   * - 4
+     - 22,765
+     - 91,060
+   * - 5
+     - 25,980
+     - 103,920
+
+The partition is therefore about 20,500 cells rather than the 17,000 first
+estimated, and the design is larger than planned at every lane count. Placement
+adds buffers and the clock tree on top of these figures. At 3 lanes each
+sample forms the 4 lobes and one half of the direction grid, so the grid is
+covered every second sample, and the partial word is 104 bits wide.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +173,7 @@ At a sample strobe the top accepts a sample start when both of these hold:
 
 * the SRAM clear after reset has finished, and
 * no earlier sample start was accepted within the last shortest sample period
-  (2,240 cycles at 4 lanes).
+  (1,600 cycles at 3 lanes, 2,240 at 4).
 
 An accepted sample start is broadcast to all four partitions in the same beat
 as the strobe's PDM bits, and each partition starts a scan on it. A sample

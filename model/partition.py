@@ -34,7 +34,7 @@ def split_delay(delay):
 class PartitionModel:
     """Eight decimators, the sample store, the tables and the lanes."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         self.sizes = pkg.Package(lanes)
         self.lanes = lanes
         self.decimators = [Decimator() for _ in range(pkg.MICS)]

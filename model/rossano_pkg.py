@@ -43,7 +43,7 @@ VERSION = 1
 class Package:
     """Sizes that follow from the lane count."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         if lanes not in (3, 4, 5):
             raise ValueError(f"lane count {lanes} outside 3 to 5")
         self.lanes = lanes
@@ -59,7 +59,7 @@ class Package:
         self.tag_lsb = LANE_WIDTH * lanes
 
 
-# defaults at four lanes
+# sizes at the default lane count
 _DEFAULT = Package()
 LANES = _DEFAULT.lanes
 GRID_BEAMS = _DEFAULT.grid_beams

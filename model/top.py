@@ -134,7 +134,7 @@ class Canceller:
 class PowerAccumulator:
     """Steered-response power of the directions and the frame peak."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         self.lanes = lanes
         self.power = [0] * pkg.DIRECTIONS
         self.completed = [0] * pkg.DIRECTIONS
@@ -184,7 +184,7 @@ class PowerAccumulator:
 class RossanoModel:
     """Four partitions, steering, combiner, canceller and power map."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         self.sizes = pkg.Package(lanes)
         self.lanes = lanes
         self.partitions = [PartitionModel(lanes) for _ in range(pkg.PARTITIONS)]

@@ -5,7 +5,7 @@ package rossano_pkg;
 `ifdef ROSSANO_LANES
   localparam int LANES = `ROSSANO_LANES;
 `else
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 `endif
 
   // array and filter sizes

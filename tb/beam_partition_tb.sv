@@ -23,6 +23,7 @@ module beam_partition_tb;
   localparam int SCAN_LIMIT = SCAN_CYCLES + 24;
   localparam int READ_LIMIT = 16;
   localparam int ERROR_LIMIT = 20;
+  localparam int STROBE_MIN_CYCLES = (PERIOD_MIN_CYCLES + STROBES_PER_SAMPLE - 1) / STROBES_PER_SAMPLE;
 
   // The top's broadcast stations keep sending for two beats after reset
   // asserts, and a table access reaches the partition at the earliest a few
@@ -32,7 +33,7 @@ module beam_partition_tb;
 
   // ports
   logic                        clk = 1'b0;
-  logic                        rst_n = 1'b0;
+  logic                        rst_n = 1'b1;
   logic                        scan_en = 1'b0;
   logic                        test_mode = 1'b0;
   logic [PARTITION_CHAINS-1:0] scan_in = '0;
@@ -70,6 +71,7 @@ module beam_partition_tb;
   string case_path;
   int    segments;
   int    strobe_interval;
+  int    strobe_gap = 0;
   int    access_gap_max;
   int    expect_total;
   int    access_total;
@@ -192,7 +194,22 @@ module beam_partition_tb;
       return;
     end
 
-    $display("case %s: %0d segments, strobes at least %0d cycles apart, %0d strobes, %0d sample strobes, %0d accesses, %0d expected words",
+    // Hold the interval runs to the shortest interval of this build. The
+    // first strobe comes a random time after reset, so take the second.
+    if (strobe_total > 1)
+      strobe_gap = strobe_words[1][15:8];
+    if (test_name == "strobe_min" && strobe_gap != STROBE_MIN_CYCLES) begin
+      abandon($sformatf("case strobes %0d cycles apart, the shortest interval is %0d", strobe_gap,
+                        STROBE_MIN_CYCLES));
+      return;
+    end
+    if (test_name == "overrun" && strobe_gap != STROBE_MIN_CYCLES - 1) begin
+      abandon($sformatf("case strobes %0d cycles apart, one below the shortest interval is %0d", strobe_gap,
+                        STROBE_MIN_CYCLES - 1));
+      return;
+    end
+
+    $display("case %s: %0d segments, strobes %0d cycles apart at first, %0d strobes, %0d sample strobes, %0d accesses, %0d expected words",
              case_path, segments, strobe_interval, strobe_total, sample_total, access_total, expect_total);
   endtask
 
@@ -462,6 +479,11 @@ module beam_partition_tb;
   // run
   initial begin
     load_case();
+
+    // Assert reset a quarter cycle after time zero, so that it has a falling
+    // edge for the flops behind the lane clock gate.
+    #(half_period / 2.0);
+    rst_n = 1'b0;
 
     for (segment = 0; segment < segments && !stopped; segment++) begin
       expect_index = segment_word(segment, 3);

@@ -22,6 +22,10 @@ package bench_pkg;
   // strobe list end
   localparam logic [31:0] NO_CYCLE = 32'h7fff_ffff;
 
+  // shortest strobe interval of this build
+  localparam int STROBE_MIN_CYCLES = (rossano_pkg::PERIOD_MIN_CYCLES + rossano_pkg::STROBES_PER_SAMPLE - 1)
+                                     / rossano_pkg::STROBES_PER_SAMPLE;
+
   // Find a file of the selected case: +cases=DIR, else tests/cases/top_TEST.
   function automatic string case_file(string name);
     string directory;

@@ -38,6 +38,7 @@ module rossano_bf_tb;
   logic [31:0]            reg_wdata;
   logic [31:0]            reg_rdata;
   logic [SCAN_PORTS-1:0]  scan_out;
+  logic                   test_mode;
 
   int          cycle;
   real         period_ns;
@@ -76,7 +77,7 @@ module rossano_bf_tb;
     .reg_wdata  (reg_wdata),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    ('0),
     .scan_out   (scan_out)
   );
@@ -129,6 +130,22 @@ module rossano_bf_tb;
       $display("BENCH FAIL: case files missing or empty");
       $finish;
     end
+
+    // hold the interval runs to the shortest interval of this build
+    begin
+      string test;
+      int    interval;
+      test = "workload";
+      void'($value$plusargs("test=%s", test));
+      interval = int'(strobes[1][63:32]) - int'(strobes[0][63:32]);
+      $display("case strobes %0d cycles apart at first, the shortest interval is %0d", interval,
+               STROBE_MIN_CYCLES);
+      if ((test == "strobe_min" && interval != STROBE_MIN_CYCLES)
+          || (test == "strobe_below" && interval != STROBE_MIN_CYCLES - 1)) begin
+        $display("BENCH FAIL: run %s strobes %0d cycles apart", test, interval);
+        $finish;
+      end
+    end
   end
 
   // run the clock at +period_ns
@@ -141,10 +158,26 @@ module rossano_bf_tb;
     end
   end
 
+  // Hold test_mode high with +test_mode, so that every reset comes from
+  // the port and not through the synchronizer.
+  initial begin
+    test_mode = $test$plusargs("test_mode");
+    if (test_mode) begin
+      $display("test_mode held high, reset taken from the port");
+    end
+  end
+
+  // Start with rst_n high and assert it a fraction of a cycle later, so
+  // that flops behind a clock gate see the asynchronous reset act.
+  initial begin
+    rst_n = 1'b1;
+    #1;
+    rst_n = 1'b0;
+  end
+
   // initial state
   initial begin
     cycle = -FIRST_RESET_CYCLES;
-    rst_n = 1'b0;
     pdm_data = '0;
     pdm_strobe = 1'b0;
     lobe_ready = 1'b0;

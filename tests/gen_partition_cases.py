@@ -83,6 +83,7 @@ class Case:
         self.lanes = lanes
         self.sizes = pkg.Package(lanes)
         self.interval = interval
+        self.first_interval = interval
         self.jitter = jitter
         self.gap_max = gap_max
         self.rng = random.Random(seed)
@@ -219,7 +220,7 @@ class Case:
             raise SystemExit(f"{self.name}: case larger than the bench's arrays {counts}")
 
         folder.mkdir(parents=True, exist_ok=True)
-        header = [len(self.segments), self.interval, self.gap_max, len(self.expected), len(self.accesses),
+        header = [len(self.segments), self.first_interval, self.gap_max, len(self.expected), len(self.accesses),
                   len(self.pdm), len(self.samples), self.sizes.partial_width]
         run = list(header)
         for segment in self.segments:
@@ -308,9 +309,9 @@ def case_interval(lanes):
     return pkg.Package(lanes).strobe_min_cycles
 
 
-def strobe35(lanes, samples):
+def strobe_min(lanes, samples):
     """Shortest strobe interval, long enough to wrap the sample store."""
-    case = Case("strobe35", lanes, interval=case_interval(lanes), gap_max=1, seed=23, samples=samples + 2)
+    case = Case("strobe_min", lanes, interval=case_interval(lanes), gap_max=1, seed=23, samples=samples + 2)
     rng = case.rng
     case.reset(length=4)
     load_all(case, rng, largest_delay=pkg.MAX_DELAY)
@@ -461,16 +462,34 @@ def grid_half(lanes):
     return case
 
 
+def full_scale(lanes):
+    """PDM bits all ones, then all zeros, so that both filters saturate."""
+    samples = 10
+    case = Case("full_scale", lanes, interval=case_interval(lanes), gap_max=0, seed=79, samples=samples + 2)
+    block = 4 * pkg.STROBES_PER_SAMPLE
+    bits = [0xFF if (n // block) % 2 == 0 else 0x00 for n in range((samples + 2) * pkg.STROBES_PER_SAMPLE)]
+    case.source = iter(bits)
+    rng = case.rng
+    case.reset(length=4)
+    load_all(case, rng, largest_delay=6)
+    case.run_sample(apply_mask=0xF)
+    for k in range(samples - 1):
+        case.read_some(2)
+        case.run_sample(grid_half=k & 1)
+    case.finish(case.scan_limit + 64)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the partition testbench cases.")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=pkg.LANES)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--periods", type=int, default=24, help="sample starts of the workload run")
-    parser.add_argument("--samples", type=int, default=136, help="sample strobes of the strobe35 run")
+    parser.add_argument("--samples", type=int, default=136, help="sample strobes of the strobe_min run")
     args = parser.parse_args()
 
-    builders = [lambda lanes: workload(lanes, args.periods), lambda lanes: strobe35(lanes, args.samples),
-                tables, reset_mid, pass_stations, grid_half, overrun]
+    builders = [lambda lanes: workload(lanes, args.periods), lambda lanes: strobe_min(lanes, args.samples),
+                tables, reset_mid, pass_stations, grid_half, overrun, full_scale]
     for build in builders:
         case = build(args.lanes)
         case.write_files(args.out / f"partition_{case.name}")

@@ -3,8 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# lane count, case folders and build folder
-LANES=${LANES:-4}
+# Build at the package's lane count unless LANES names another.
+DEFINES=()
+if [ -n "${LANES:-}" ]; then
+  DEFINES=(-DROSSANO_LANES="$LANES")
+else
+  LANES=$(python3 -c 'from model import rossano_pkg; print(rossano_pkg.LANES)')
+fi
+
+# case folders and build folder
 CASES=${CASES:-tests/cases}
 BUILD=${BUILD:-build/tb_top/lanes$LANES}
 PERIOD_NS=7.2338
@@ -12,7 +19,7 @@ PERIOD_NS=7.2338
 # runs named on the command line, else all
 RUNS=("$@")
 if [ ${#RUNS[@]} -eq 0 ]; then
-  RUNS=(workload strobe35 strobe34 reset_mid backpressure resteer srp tables)
+  RUNS=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding reset_mid:test_mode)
 fi
 
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -33,10 +40,11 @@ fi
 
 # build once
 mkdir -p "$BUILD/logs"
+rm -f "$BUILD/obj/rossano_bf_tb"
 echo "building the bench at $LANES lanes in $BUILD"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL -DROSSANO_LANES="$LANES" \
+    -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL "${DEFINES[@]}" \
     --top-module rossano_bf_tb -Mdir "$BUILD/obj" -o rossano_bf_tb \
     "${SOURCES[@]}" \
     "$SRAM"/RM_IHPSG13_1P_{256x64,64x64,256x32,256x48}_c2_bm_bist.v \
@@ -55,18 +63,25 @@ passed=0
 failed=0
 total_start=$(date +%s.%N)
 for run in "${RUNS[@]}"; do
-  log="$BUILD/logs/$run.log"
+  # A run named case:flag adds +flag, as in reset_mid:test_mode.
+  case_name=${run%%:*}
+  extra=()
+  if [ "$case_name" != "$run" ]; then
+    extra=("+${run#*:}")
+  fi
+  log="$BUILD/logs/${run/:/_}.log"
   start=$(date +%s.%N)
-  "$BUILD/obj/rossano_bf_tb" +test="$run" +cases="$CASES/top_$run" +period_ns=$PERIOD_NS > "$log" 2>&1
+  "$BUILD/obj/rossano_bf_tb" +test="$case_name" +cases="$CASES/top_$case_name" "${extra[@]}" \
+    +period_ns=$PERIOD_NS > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -E "^- |^FIGURE " "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    printf "%-14s PASS  %6.2f s  %s\n" "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    printf "%-20s PASS  %6.2f s  %s\n" "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   else
     failed=$((failed + 1))
-    printf "%-14s FAIL  %6.2f s  see %s\n" "$run" "$seconds" "$log"
+    printf "%-20s FAIL  %6.2f s  see %s\n" "$run" "$seconds" "$log"
     grep -E "^ERROR" "$log" | head -5 | sed 's/^/    /'
   fi
 done

@@ -28,7 +28,7 @@ def run_strobes(model, words, interval=STROBE_INTERVAL):
     return outputs
 
 
-def loaded_model(lanes=4, frame_length=None):
+def loaded_model(lanes=pkg.LANES, frame_length=None):
     model = RossanoModel(lanes)
     for address, data in cases.standard_writes():
         model.reg_write(address, data)
@@ -90,25 +90,30 @@ def test_halfband_dc_gain():
 
 
 def test_scan_matches_plain_integers():
-    rng = random.Random(3)
-    partition = PartitionModel()
-    for word in range(64):
-        partition.table_write(pkg.TARGET_COEFFICIENT, word, 0, rng.getrandbits(32))
-        partition.table_write(pkg.TARGET_COEFFICIENT, word, 1, rng.getrandbits(32))
-    for word in range(256):
-        partition.table_write(pkg.TARGET_GRID, word, 0, rng.getrandbits(32) & 0x0FFF0FFF)
-        partition.table_write(pkg.TARGET_GRID, word, 1, rng.getrandbits(32) & 0x0FFF0FFF)
-    for word in range(32):
-        partition.table_write(pkg.TARGET_LOBE_DELAY, word, 0, rng.getrandbits(12))
-    partition.store[:, :] = np.array([[rng.randint(-32768, 32767) for _ in range(128)] for _ in range(8)])
-    partition.stored = 300
+    for lanes in (3, 4, 5):
+        rng = random.Random(3)
+        sizes = pkg.Package(lanes)
+        partition = PartitionModel(lanes)
+        for word in range(64):
+            partition.table_write(pkg.TARGET_COEFFICIENT, word, 0, rng.getrandbits(32))
+            partition.table_write(pkg.TARGET_COEFFICIENT, word, 1, rng.getrandbits(32))
+        for word in range(256):
+            partition.table_write(pkg.TARGET_GRID, word, 0, rng.getrandbits(32) & 0x0FFF0FFF)
+            partition.table_write(pkg.TARGET_GRID, word, 1, rng.getrandbits(32) & 0x0FFF0FFF)
+        for word in range(32):
+            partition.table_write(pkg.TARGET_LOBE_DELAY, word, 0, rng.getrandbits(12))
+        partition.store[:, :] = np.array([[rng.randint(-32768, 32767) for _ in range(128)] for _ in range(8)])
+        partition.stored = 300
 
-    rounds = partition.sample_start(apply_mask=0xF)
-    results = [value for lanes in rounds for value in lanes]
-    expected = [partition.beam_reference(b) for b in range(pkg.BEAMS)]
-    print("largest result", max(abs(v) for v in results))
-    assert results == expected
-    assert all(-(1 << 31) <= v < (1 << 31) for v in results)
+        # the lanes past the last beam carry zero
+        rounds = partition.sample_start(apply_mask=0xF, grid_half=1)
+        results = [value for lane_results in rounds for value in lane_results]
+        expected = [partition.beam_reference(b, grid_half=1) for b in range(sizes.beams)]
+        padding = sizes.rounds * lanes - sizes.beams
+        print(f"lanes {lanes}: largest result {max(abs(v) for v in results)}, {padding} padding lanes")
+        assert len(rounds) == sizes.rounds
+        assert results == expected + [0] * padding
+        assert all(-(1 << 31) <= v < (1 << 31) for v in results)
 
 
 def test_scan_sees_samples_before_the_start_strobe():
@@ -128,7 +133,7 @@ def test_scan_sees_samples_before_the_start_strobe():
         if strobe % 64 == 0:
             k = strobe // 64
             rounds = partition.sample_start(apply_mask=0xF if k == 1 else 0)
-            lobes = rounds[0][:4]
+            lobes = [value for lane_results in rounds for value in lane_results][:pkg.LOBES]
             expected = [samples[k - 2 - a] if k - 2 - a >= 0 else 0 for a in range(4)]
             print(f"start {k}: {lobes}")
             assert lobes == expected
@@ -218,7 +223,7 @@ def quiet_talker_frames(accumulator, frames, loud_frames=()):
 
 
 def test_adaptive_shift_keeps_quiet_talker():
-    peaks = quiet_talker_frames(PowerAccumulator(), 3)
+    peaks = quiet_talker_frames(PowerAccumulator(lanes=4), 3)
     print("peaks", peaks)
 
     # the first frame shifts by ceil(log2 480) and loses the talker
@@ -228,7 +233,7 @@ def test_adaptive_shift_keeps_quiet_talker():
 
 
 def test_saturated_peak_restores_full_shift():
-    peaks = quiet_talker_frames(PowerAccumulator(), 3, loud_frames=(1, 2))
+    peaks = quiet_talker_frames(PowerAccumulator(lanes=4), 3, loud_frames=(1, 2))
     print("peaks", peaks)
     assert peaks[1].shift == 0 and peaks[1].power == (1 << 32) - 1
     assert peaks[2].shift == 9 and peaks[2].power == 480 * ((4000 * 4000) >> 9)
@@ -323,13 +328,14 @@ def test_overrun_at_short_strobe_interval():
 
 def test_registers_after_reset():
     model = RossanoModel()
-    assert model.reg_read(0x0000) == 0x52420104
+    assert model.reg_read(0x0000) == 0x52420100 | pkg.LANES
     assert model.reg_read(FRAME_LENGTH) == 480
     assert model.reg_read(STATUS) == 0
     model.reg_write(CONTROL, 0xFFFFFFFF)
     assert model.reg_read(CONTROL) == 1
     assert model.reg_read(0x00FF) == 0
-    assert RossanoModel(3).reg_read(0x0000) == 0x52420103
+    for lanes in (3, 4, 5):
+        assert RossanoModel(lanes).reg_read(0x0000) == 0x52420100 | lanes
 
 
 def test_partial_word_tags():
