@@ -43,6 +43,7 @@ module beam_partition
   logic             clear_active;
   logic [7:0]       clear_address;
   logic             scan_busy;
+  logic             lane_clock_enable;
   logic             bank_a_read;
   logic [7:0]       bank_a_address;
   logic             bank_b_read;
@@ -176,6 +177,7 @@ module beam_partition
     .clear_active(clear_active),
     .clear_address(clear_address),
     .scan_busy(scan_busy),
+    .lane_clock_enable(lane_clock_enable),
     .bank_a_read(bank_a_read),
     .bank_a_address(bank_a_address),
     .bank_b_read(bank_b_read),
@@ -201,7 +203,7 @@ module beam_partition
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     clock_gate u_clock_gate (
       .clk(clk),
-      .enable(scan_busy),
+      .enable(lane_clock_enable),
       .test_enable(scan_en),
       .gated_clk(lane_clk[lane])
     );

@@ -13,6 +13,7 @@ module lane_sequencer
   output logic                                       clear_active,
   output logic [7:0]                                 clear_address,
   output logic                                       scan_busy,
+  output logic                                       lane_clock_enable,
   output logic                                       bank_a_read,
   output logic [7:0]                                 bank_a_address,
   output logic                                       bank_b_read,
@@ -112,6 +113,17 @@ module lane_sequencer
 
   // Run the slot counter of lane 0 from the sample start until its last
   // taps and tap latch are done, then keep the lanes busy until the last
+  // Open the lane clocks during reset, so that the lane registers behind the
+  // gates see clock edges while their reset is held, and one cycle behind the
+  // scan otherwise.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_clock_enable <= 1'b1;
+    end else begin
+      lane_clock_enable <= scan_busy;
+    end
+  end
+
   // partial is out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
