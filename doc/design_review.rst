@@ -35,7 +35,8 @@ First review
      - ``rossano_pkg`` holds ``LANES`` and every size derived from it. Beams are
        routed by number, the last round by its index, and table access waits
        for the end of the scan.
-     - The lanes test at 3 and 5 lanes, RTL against the model.
+     - The benches at the built 3 lanes, and the lanes test at 4 and 5
+       lanes, RTL against the model.
    * - R3
      - Too few vertical tracks in the strip for buses that pass its SRAMs.
      - Serious
@@ -149,7 +150,8 @@ Follow-up review
      - Serious
      - Each direction's first formation in a frame writes, and at 3 lanes the
        frame length is rounded up to even.
-     - The lanes test at 3 lanes; the model's unit test.
+     - Top bench ``workload`` and ``srp`` at the built 3 lanes; the model's
+       unit test.
    * - S6
      - At 4 lanes the round index (0 to 32) needs 6 bits, and with valid,
        kind and last the tag needs 9 of its 8 bits.

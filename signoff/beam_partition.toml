@@ -1,10 +1,14 @@
 include = "signoff/beam_partition.limits.toml"
 design = "designs/beam_partition.json"
 
+# The flow's folder; -D build=FOLDER judges another run of the same flow
+[vars]
+build = "build/beam_partition"
+
 [files]
-synth = "build/beam_partition/synth.v"
-def = "build/beam_partition/final.def"
-gds = "build/beam_partition/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
@@ -54,3 +58,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's port list carries test_mode beside scan_en, and no logic inside reads it"
+
+[[allow]]
+what = "unread_input"
+names = ["broadcast_in[60]", "broadcast_in[61]", "broadcast_in[62]", "broadcast_in[63]"]
+reason = "bits 63:60 of the broadcast word are zero by the interface description and the receiver captures bits 59:0 only; the pass path carries all 64"
+
+# Coverage
+[[coverage.exclude]]
+module = "lane_sequencer"
+text = ["end else if ((tap_cycle[lane] >= 4'(HALF_SLOT))"]
+reason = "at 3 and 4 lanes a slot is 8 cycles and every tap cycle falls in one of the two groups of four taps; only the 10-cycle slot of 5 lanes reaches the arm with no tap"

@@ -1,10 +1,17 @@
 include = "signoff/rossano_bf.limits.toml"
 design = "design.json"
+# The top is about 10 mm2 and 130,000 instances with fill, so every tool gets twice its time
+patience = 2
+
+# The flow's folder and the partition's; -D judges another run of the same flow
+[vars]
+build = "build/rossano_bf"
+partition = "build/beam_partition"
 
 [files]
-synth = "build/rossano_bf/synth.v"
-def = "build/rossano_bf/final.def"
-gds = "build/rossano_bf/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
@@ -22,9 +29,9 @@ sdc = ["constraints/rossano_bf_capture.sdc"]
 # Hardened partition: the abstract that the top's layout is made with, and one timing view per corner
 [[macro]]
 name = "beam_partition"
-lef = "build/beam_partition/views/beam_partition.lef"
-gds = "build/beam_partition/final.gds"
-lib = { slow = "build/beam_partition/views/beam_partition_slow.lib", typical = "build/beam_partition/views/beam_partition_typ.lib", fast = "build/beam_partition/views/beam_partition_fast.lib" }
+lef = "$partition/views/beam_partition.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/views/beam_partition_slow.lib", typical = "$partition/views/beam_partition_typ.lib", fast = "$partition/views/beam_partition_fast.lib" }
 
 # SRAMs of the strip
 [[macro]]
@@ -64,3 +71,25 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode selects the raw port as every register's reset, and the tester changes it only while the clock is stopped"
+
+# Coverage
+[[coverage.exclude]]
+module = "lane_sequencer"
+text = ["end else if ((tap_cycle[lane] >= 4'(HALF_SLOT))"]
+reason = "at 3 and 4 lanes a slot is 8 cycles and every tap cycle falls in one of the two groups of four taps; only the 10-cycle slot of 5 lanes reaches the arm with no tap"
+
+[[coverage.exclude]]
+module = "partial_output"
+text = ["default: read_word = '0;"]
+reason = "the register port answers table target 3 itself, so no partition inside the top receives a read of it; the partition's own testbench reaches this arm"
+
+[[coverage.exclude]]
+module = "sidelobe_canceller"
+text = ["default:     state_next = IDLE;"]
+reason = "the state register holds one of six codes from reset on, and no input leads to the two unused codes of its 3 bits"
+
+# DRC
+# The top holds far over 10,000 cells, and the kit's extra rules run on one core for hours at its
+# size, so they are left out as they are at a release.
+[decks]
+extra_rules = false

@@ -844,9 +844,9 @@ def rounding(lanes):
     samples = 34
     talker = 37
 
-    # two-sample frames, so that each map read shows single squared beams
-    bring_up(case, standard_loads(), lobes={0: talker, 1: 5, 2: 70, 3: 120},
-             registers=[(top.FRAME_LENGTH, 2)], steer=0xF)
+    # Two-sample frames, so that each map read shows single squared beams.
+    # The lobes keep zero delays and adapt from the first sample.
+    bring_up(case, standard_loads(), registers=[(top.FRAME_LENGTH, 2), (top.STEP_SIZE, 96)])
     words = standard.pdm_plane_wave(talker, samples, frequency=1200.0, amplitude=0.4, noise=0.05, seed=26)
     words, placed = rounding_ties(words, range(8, samples, 2))
     print(f"rounding: {placed} half-band rounding ties placed")
