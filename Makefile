@@ -43,6 +43,9 @@ SCAN := $(OUT)/scan
 PDN := $(OUT)/pdn
 PLACE := $(OUT)/place
 GROUTE := $(OUT)/groute
+CTS := $(OUT)/cts
+ROUTE := $(OUT)/route
+FINAL := $(OUT)/final
 ABSTRACT := $(OUT)/abstract
 
 # Settings that each layout stage hashes
@@ -60,7 +63,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute pictures eqcheck eqcheck-selftest abstract views check-floorplan check-selftest ci ci-flow early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures eqcheck eqcheck-selftest abstract views check-floorplan check-selftest ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -69,6 +72,10 @@ scan: $(SCAN).odb
 pdn: $(PDN).odb
 place: $(PLACE).odb
 groute: $(GROUTE).odb
+cts: $(CTS).odb
+route: $(ROUTE).odb
+eco: $(FINAL).odb
+gds: $(FINAL).gds
 abstract: $(ABSTRACT).lef
 
 # Synthesis
@@ -131,6 +138,62 @@ $(GROUTE).odb: $(STAMPS)/groute.sha
 	rm -f $(GROUTE).odb $(GROUTE).guide
 	$(call run_stage,groute,STAGE_IN=$(PLACE).odb STAGE_OUT=$(GROUTE) $(PNR) flow/common/groute.tcl)
 
+# Libraries of the corners that repair after placement reads
+CORNER_SETTINGS = $(STDCELL_LIB_FAST) $(MACRO_LIBS_FAST)
+
+# Clock tree, then setup and hold repair against it
+$(STAMPS)/cts.sha: FORCE | $(PLACE).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def $(SDC) flow/common/cts.tcl flow/common/clock_report.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/clock_sinks.tcl) $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS)
+
+$(CTS).odb: $(STAMPS)/cts.sha
+	rm -f $(CTS).odb $(CTS).def
+	$(call run_stage,cts,STAGE_IN=$(PLACE).odb STAGE_OUT=$(CTS) $(PNR) flow/common/cts.tcl)
+
+# Global and detailed route, antenna repair and fill
+$(STAMPS)/route.sha: FORCE | $(CTS).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(CTS).def $(SDC) flow/common/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl) $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(ANTENNA_CELL)
+
+$(ROUTE).odb: $(STAMPS)/route.sha
+	rm -f $(ROUTE).odb $(ROUTE).def $(ROUTE).v
+	$(call run_stage,route,STAGE_IN=$(CTS).odb STAGE_OUT=$(ROUTE) $(PNR) flow/common/route.tcl)
+
+# Timing ECO on the routed design, which gives the final layout
+$(STAMPS)/eco.sha: FORCE | $(ROUTE).odb
+	@$(PYTHON) scripts/stamp.py $@ --files $(ROUTE).def $(SDC) flow/common/eco.tcl flow/common/clock_report.tcl $(LAYOUT_SCRIPTS) \
+	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(ANTENNA_CELL)
+
+$(FINAL).odb: $(STAMPS)/eco.sha
+	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v
+	$(call run_stage,eco,STAGE_IN=$(ROUTE).odb STAGE_OUT=$(FINAL) $(PNR) flow/common/eco.tcl)
+
+# GDS of the final layout, with the kit's cell and SRAM layouts
+$(FINAL).gds: $(FINAL).odb scripts/gds_merge.py flow/kit.mk
+	rm -f $@
+	$(call run_stage,gds,$(PYTHON) scripts/gds_merge.py --def $(FINAL).def --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
+	  --gds $(STDCELL_GDS) $(MACRO_GDS) --tech $(KLAYOUT_TECH) --out $@)
+
+# Hold buffers against the specification's limit of 10% of the cell area
+HOLD_BUFFER_LIMIT := 10
+hold-buffers: $(FINAL).odb
+	$(call run_stage,hold_buffers,$(PYTHON) scripts/hold_buffers.py --def $(FINAL).def --lef $(STDCELL_LEF) $(MACRO_LEFS) \
+	  --fill $(FILL_CELLS) --limit $(HOLD_BUFFER_LIMIT) --report $(REPORTS)/hold_buffers.txt)
+
+# Clock insertion and skew across a level and its partitions, on the final layout
+clock-flat: $(FINAL).odb
+	@test -f $(LEVEL_DIR)/clock_flat.tcl || { echo "clock-flat: $(LEVEL) holds no partition"; exit 1; }
+	$(call run_stage,clock_flat,STAGE_IN=$(FINAL).odb VIEW_SPEF=$(FINAL).spef $(PNR) $(LEVEL_DIR)/clock_flat.tcl)
+
+# Floorplan targets on the final layout, utilization by the cells that it holds
+check-final: $(FINAL).odb
+	$(call run_stage,check_final,$(PYTHON) $(FLOORPLAN_CHECK) --def $(FINAL).def --stage final)
+
+# Whole sign-off run of the final layout
+signoff: $(FINAL).gds views hold-buffers check-final
+	@test -f signoff/$(LEVEL).toml || { echo "signoff: signoff/$(LEVEL).toml is missing"; exit 1; }
+	$(call run_stage,signoff,signoff run signoff/$(LEVEL).toml -D build=$(OUT) -j $(THREADS) --out $(BUILD_ROOT)/signoff/$(LEVEL))
+
 # Pictures of the placed design and of its congestion at global route
 IMAGES ?= doc/images
 RUN_ID ?=
@@ -166,19 +229,20 @@ $(ABSTRACT).lef: $(STAMPS)/abstract.sha
 	rm -f $@
 	$(call run_stage,abstract,STAGE_IN=$(PLACE).odb STAGE_OUT=$(ABSTRACT) $(PNR) flow/common/abstract.tcl)
 
-# Views of the placed partition for the top: its abstract and one timing view per corner, each in a session of its own
+# Views of the final partition for the top: its abstract and one timing view per corner, each in a session of its own
 VIEWS := $(OUT)/views
 VIEW_CORNERS := slow typ fast
 views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 
-$(VIEWS)/$(LEVEL).lef: $(ABSTRACT).lef
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(LEVEL)_%.lib: $(PLACE).odb flow/common/timing_view.tcl $(SDC)
+$(VIEWS)/$(LEVEL).lef: $(FINAL).odb flow/common/abstract.tcl
 	mkdir -p $(VIEWS)
 	rm -f $@
-	$(call run_stage,view_$*,STAGE_IN=$(PLACE).odb CORNER=$* VIEW=$@ $(PNR) flow/common/timing_view.tcl)
+	$(call run_stage,view_abstract,STAGE_IN=$(FINAL).odb STAGE_OUT=$(VIEWS)/$(LEVEL) $(PNR) flow/common/abstract.tcl)
+
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb flow/common/timing_view.tcl $(SDC)
+	mkdir -p $(VIEWS)
+	rm -f $@
+	$(call run_stage,view_$*,STAGE_IN=$(FINAL).odb VIEW_SPEF=$(FINAL).spef CORNER=$* VIEW=$@ $(PNR) flow/common/timing_view.tcl)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE).odb

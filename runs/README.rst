@@ -4,12 +4,14 @@ Runs
 Each row is one run of the partition flow that decided something. Its record
 is the ``.rst`` file of the same name in this folder. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates, 0.22 ns setup and 0.05 ns hold
-uncertainty, scan flops and clock gates in place, and ideal clocks, since no
-run has built a clock tree yet. WNS and TNS are setup figures over every path
-group. Area is the cells and SRAMs that placement reports, and utilization is
-that area over the core at placement, with the figure expected on the final
-layout (cells grown by 15%) in brackets. Cells are the standard cells placed,
-SRAMs apart.
+uncertainty, scan flops and clock gates in place. WNS and TNS are setup
+figures over every path group. Runs that stop at placement or global route
+have ideal clocks, and their area is the cells and SRAMs that placement
+reports, with the utilization expected on the final layout in brackets. Runs
+that reach GDS give the sign-off command's figures on extracted wires, worst
+over the three modes, with hold the worse of the slow and fast corners, and
+the area and utilization of the final layout. Cells are the standard cells
+placed, SRAMs and fill apart. DRC is the marker count of the kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +46,104 @@ SRAMs apart.
      - 967,685
      - 47.3% (52.0%)
      - 26,832
+   * - ``l3-routed``
+     - sign-off (GDS)
+     - +0.74
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 1,007,655
+     - 49.2%
+     - 30,869
+   * - ``l3-h1185``
+     - sign-off (GDS), PASS
+     - +0.68
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 1,007,457
+     - 52.1%
+     - 31,381
 
 ``l4-place`` is the first placement of the full RTL at 4 lanes without
 inferred clock gates, on a die of 1,650 x 1,425 um. ``l3-cg`` is the partition
 at 3 lanes with clock gating, on the die of 1,650 x 1,250 um that its own
 utilization gives. Between them, one placement at 3 lanes on the old die
 reached 45.6% expected utilization and failed the floorplan check. Its record
-is part of ``l3-cg``.
+is part of ``l3-cg``. ``l3-routed`` added the clock tree, routing, the ECO
+stage and the GDS, and failed sign-off on four unread broadcast bits and a
+missing record, and the floorplan check on 49.2% utilization. ``l3-h1185`` is
+the same flow on a die of 1,650 x 1,185 um, which passed sign-off whole.
+
+Top
+---
+
+Each row is one run of the top's flow that decided something, with its record
+of the same name. Timing is that of the layout tool at the slow corner, as for
+the partition, in the functional mode up to global route and in the flow's own
+SDC after it, with the clock tree propagated from ``top-r1`` on. The tool's
+figures after the tree carry its sign-off aim, which reads the top 15% slower
+for its clock gates, and the records give sign-off's own figures beside them.
+Area is the standard cells, fill left out, and cells count them too, antenna
+diodes included. Overflow is that of global route before the clock tree, and
+DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Cells
+   * - ``top-place``
+     - global route
+     - -0.40
+     - -2.45
+     - -0.69
+     - 67 tracks (Metal2 56, Metal4 11)
+     - not routed
+     - not kept
+     - 30,027
+   * - ``top-lane``
+     - global route
+     - -1.40
+     - -13.9
+     - -0.68
+     - 0
+     - not routed
+     - 597,466
+     - 31,275
+   * - ``top-r1``
+     - GDS
+     - -0.06
+     - -0.07
+     - +0.10
+     - 0
+     - 0
+     - 619,173
+     - 34,904
+   * - ``top-final``
+     - GDS
+     - -0.003
+     - -0.003
+     - +0.09
+     - 1 track (Metal2, steering logic)
+     - 0
+     - 628,312
+     - 35,268
+
+``top-place`` held the broadcast launch registers in a band on the strip's
+centre line. ``top-lane`` dropped that band, kept a lane free of cells along
+the strip's west edge and padded the station flops. ``top-r1`` added the top's
+own clock tree, routing, the ECO stage and the GDS, with the partition's routed
+views. ``top-final`` is the same flow with the strip's small clock gates moved
+onto its registers' tree, each SRAM's registers beside its pins and each row's
+stations in front of its bus pins, on the partition's smaller outline of
+1,650 x 1,185 um.

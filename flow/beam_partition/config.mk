@@ -13,17 +13,17 @@ export CLOCK_GATING := 1
 # for the clock and test pins, and 2 um margins: 1650 um.
 # The height follows from 52% utilization, cells and SRAMs over the core, on the
 # final layout. The SRAMs take 3 x 784.48 x 118.78 + 784.48 x 64.36 = 330,031 um2.
-# At 3 lanes with clock gating (20,510 cells from synthesis) placement holds
-# 637,655 um2 of cells, 733,303 um2 with the clock tree and repairs still to come:
-#   height = (733,303 + 330,031) / (0.52 x 1645.44) + 6 = 1249 um, rounded to 1250.
-# check_floorplan prints the height again after each placement.
+# At 3 lanes with clock gating (20,510 cells from synthesis) the first routed
+# layout held 677,624 um2 of cells, 6.3% over the 637,655 um2 placed:
+#   height = (677,624 + 330,031) / (0.52 x 1645.44) + 6 = 1184 um, rounded to 1185.
+# check_floorplan prints the height again after each placement and on the final layout.
 export DIE_WIDTH := 1650
-export DIE_HEIGHT := 1250
+export DIE_HEIGHT := 1185
 export CORE_MARGIN := 2
 export UTILIZATION := 52
 export UTILIZATION_TOLERANCE := 2
-# Clock tree, timing and hold repair add about 15% of cell area after placement.
-export FINAL_CELL_GROWTH := 1.15
+# Clock tree, timing and hold repair add about 6.5% of cell area after placement.
+export FINAL_CELL_GROWTH := 1.065
 
 # Macro rows, west to east by unit, and the keep-outs around them
 export MACRO_ROW_NORTH := sample_store
@@ -49,6 +49,9 @@ export SIGNAL_LAYERS := Metal2-Metal5
 export SUPPLY_PIN_LAYER := TopMetal1
 # Global route keeps back this share of each layer for pin access and vias in detailed routing.
 export ROUTE_LAYER_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# Antenna repair keeps this margin, in percent, below the allowed ratios
+export ANTENNA_MARGIN := 10
+export ROUTE_ITERATIONS := 64
 
 # Power grid
 export SUPPLY_NETS := VDD VSS
@@ -73,3 +76,14 @@ export SYNCHRONIZER_FIRST_STAGES :=
 
 # Placement
 export PLACE_DENSITY := 0.55
+
+# Clock tree
+# The library's fanout limit of 8 holds on clock nets too, so no cluster takes more sinks.
+export CTS_CLUSTER_SIZE := 8
+export CTS_BUF_DISTANCE := 400
+export CTS_MAX_SKEW := 0.15
+# Hold repair times both corners, and keeps this margin, which the SRAMs' inputs need
+export REPAIR_CORNERS := slow fast
+export HOLD_SLACK_MARGIN := 0.1
+# The routed design's ECO repairs hold that misses this margin on extracted wires
+export ECO_HOLD_MARGIN := 0.05

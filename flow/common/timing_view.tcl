@@ -9,14 +9,23 @@ foreach lib $::env(MACRO_LIBS_$corner) {
 read_db $::env(STAGE_IN)
 
 # Read the constraints without the input drivers, which the view would count into every arc
+# A routed design has its clock tree, whose latency the view carries to the top.
 set timing_view 1
+set routed [info exists ::env(VIEW_SPEF)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 puts "constraints: reading $::env(SDC)"
 read_sdc $::env(SDC)
 puts "constraints: done"
 source $::env(WIRE_RC)
 
-# Write the view from the placement's wire estimate
-estimate_parasitics -placement
+# Time the extracted wires, or the placement's estimate before routing
+if {$routed} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) $::env(VIEW)
