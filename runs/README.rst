@@ -66,6 +66,16 @@ placed, SRAMs and fill apart. DRC is the marker count of the kit's rules.
      - 1,007,457
      - 52.1%
      - 31,381
+   * - ``l3-aim``
+     - sign-off (GDS), PASS
+     - +0.51
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 997,280
+     - 51.6%
+     - 30,101
 
 ``l4-place`` is the first placement of the full RTL at 4 lanes without
 inferred clock gates, on a die of 1,650 x 1,425 um. ``l3-cg`` is the partition
@@ -76,6 +86,9 @@ is part of ``l3-cg``. ``l3-routed`` added the clock tree, routing, the ECO
 stage and the GDS, and failed sign-off on four unread broadcast bits and a
 missing record, and the floorplan check on 49.2% utilization. ``l3-h1185`` is
 the same flow on a die of 1,650 x 1,185 um, which passed sign-off whole.
+``l3-aim`` has the RTL that opens the lane clock gates during reset, and the
+layout tool's timing aimed at sign-off's slow corner, and passed sign-off
+whole.
 
 Top
 ---

@@ -2,7 +2,8 @@ l3-h1185: the partition at 52% on its final layout, signed off
 ===============================================================
 
 This run is the flow of ``l3-routed`` on a die of 1,650 x 1,185 um, which the
-final layout of that run asked for. The floorplan now counts on 6.5% of cell
+final layout of that run asked for, on the RTL from before the lane clock gates
+were opened during reset. The floorplan now counts on 6.5% of cell
 growth after placement (``FINAL_CELL_GROWTH``), measured there as 6.3%, in
 place of 15%. ``make gds views hold-buffers check-final`` built it from an
 empty build folder at 8 threads, and the whole sign-off command ran on

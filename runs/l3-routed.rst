@@ -108,6 +108,21 @@ repairs and diodes added 6.3%. Run ``l3-h1185`` takes the die height down.
      - not run
      - 0.04%
 
+New checks seen to fail
+-----------------------
+
+Each of the flow's new checks was run once, on this run's layout or the next
+one's, with an input that it must refuse:
+
+.. code-block:: text
+
+   scripts/hold_buffers.py --limit 1
+   FAIL hold buffers: 648 cells, 8375 um2, 1.24% of 677624 um2 of standard cells (limit 1%)
+   scripts/gds_merge.py with the cell GDS alone
+   gds: FAIL no layout for RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist
+
+The final floorplan check failed on this run's own layout, as shown above.
+
 Not checked
 -----------
 
