@@ -64,6 +64,7 @@
       "+test=reset_mid",
       "+test=backpressure",
       "+test=resteer",
+      "+test=cancel",
       "+test=srp",
       "+test=tables",
       "+test=rounding",

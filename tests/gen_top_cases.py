@@ -682,6 +682,48 @@ def resteer(lanes):
     return case, end
 
 
+def cancel(lanes):
+    """Four steered lobes adapting at the largest step size against a loud interferer."""
+    case = Case("cancel", lanes)
+    interval = case.sizes.strobe_min_cycles
+    samples = 200
+    talker = 37
+    interferer = 90
+    rng = np.random.default_rng(1)
+
+    # Steer every lobe elsewhere, so that the four filters adapt on
+    # different inputs. The lobes need no direction grid.
+    coefficients = []
+    for p in range(pkg.PARTITIONS):
+        coefficients += standard.table_writes(p, pkg.TARGET_COEFFICIENT, standard.coefficient_table())
+    bring_up(case, coefficients, lobes={0: talker, 1: 5, 2: 70, 3: 101},
+             registers=[(top.STEP_SIZE, 255)], steer=0xF)
+
+    # quiet talker, loud interferer and noise at every microphone
+    strobes = samples * pkg.STROBES_PER_SAMPLE
+    times = np.arange(strobes)[:, None] / pkg.STROBES_PER_SAMPLE
+    talker_leads = np.array(standard.direction_delays(talker))[None, :] / pkg.PHASES
+    interferer_leads = np.array(standard.direction_delays(interferer))[None, :] / pkg.PHASES
+    signal = (0.05 * np.sin(2 * math.pi * 1100.0 / standard.SAMPLE_RATE * (times + talker_leads))
+              + 0.4 * np.sin(2 * math.pi * 2300.0 / standard.SAMPLE_RATE * (times + interferer_leads))
+              + rng.normal(0.0, 0.05, (strobes, pkg.PARTITIONS * pkg.MICS)))
+    words = standard.sigma_delta(np.clip(signal, -0.95, 0.95))
+    sample_cycles = start_samples(case, words, interval)
+    read_status_block(case, sample_cycles[-1] + 2400)
+
+    # Check that adaptation lowers every lobe's output below its frozen level.
+    for lobe in range(pkg.LOBES):
+        values = [word[1] & 0xFFFFFF for word in case.words if (word[1] >> 24) & 7 == lobe]
+        values = np.array([value - (1 << 24) if value >> 23 else value for value in values], dtype=float)
+        frozen = np.sqrt(np.mean(values[8:32] ** 2))
+        adapted = np.sqrt(np.mean(values[-40:] ** 2))
+        print(f"cancel: lobe {lobe} output {frozen:.0f} rms frozen, {adapted:.0f} rms adapted")
+        if adapted >= frozen:
+            raise ValueError(f"cancel: lobe {lobe} does not converge")
+    end = end_after(case, sample_cycles[-1])
+    return case, end
+
+
 def srp(lanes):
     """Frame power shift: quiet talker after the shift adapts, full-scale talker saturates."""
     case = Case("srp", lanes)
@@ -910,6 +952,7 @@ RUNS = {
     "reset_mid": reset_mid,
     "backpressure": backpressure,
     "resteer": resteer,
+    "cancel": cancel,
     "srp": srp,
     "tables": tables,
     "rounding": rounding,
