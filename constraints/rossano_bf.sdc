@@ -62,6 +62,13 @@ set_output_delay {*}$outside -max $register_budget $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
 # Test ports
+# scan_en and test_mode change only between tests or at the test modes' 20 ns period, and every mode
+# holds them by case analysis. The flow reads this file alone, with both free so that shift paths get
+# hold repair, and bounds their own paths to that period without a hold check, as it does rst_n's.
+if {![info exists mode]} {
+    set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set test_budget [expr {$default_share * $clock_period}]

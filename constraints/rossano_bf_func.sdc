@@ -1,5 +1,6 @@
 # Rossano-BF functional mode
 
+set mode func
 set clock_period 7.2338
 
 # Hold the test controls inactive, as in normal operation

@@ -1,5 +1,6 @@
 # Rossano-BF scan shift mode
 
+set mode shift
 set clock_period 20.0
 
 # Shift through the chains with the reset taken from the port

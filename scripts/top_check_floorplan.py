@@ -185,10 +185,7 @@ def check_regions(design, sizes, edges, core):
              if sizes.get(component.master, (0, 0, ""))[2] == "BLOCK" and component.master != master]
     north = max(srams, key=lambda item: item.y)
     halo = number("MACRO_HALO")
-    centre = sum(edges["rows"]) / 2
-    band = number("CENTRE_BAND") / 2
-    boxes = {"north": (edges["strip"] + halo, north.y, north.x - halo, core[3]),
-             "centre": (edges["strip"], centre - band, (edges["strip"] + core[2]) / 2, centre + band)}
+    boxes = {"north": (edges["strip"] + halo, north.y, north.x - halo, core[3])}
     for item in setting("PLACE_REGIONS").split():
         name, where, patterns = item.split(":")
         box = boxes[where]
@@ -201,6 +198,23 @@ def check_regions(design, sizes, edges, core):
                         f"({box[0]:.1f} {box[1]:.1f} {box[2]:.1f} {box[3]:.1f})"
                         + (f", {len(outside)} outside, such as {outside[0]}" if outside else "")))
     return results
+
+
+def check_lane(design, sizes, edges):
+    """No cell in the lane along the strip's west edge, nor in the horizontal channel's mouth."""
+    lane = (edges["strip"], edges["strip"] + number("STRIP_EDGE_LANE"))
+    mouth = (edges["strip"] - number("CHANNEL_MOUTH"), edges["rows"][0], edges["strip"], edges["rows"][1])
+    cells = [component for component in design.components.values()
+             if component.master in sizes and sizes[component.master][2] != "BLOCK"]
+    inside = [component.name for component in cells
+              if component.x < lane[1] - TOLERANCE and component.x + sizes[component.master][0] > lane[0] + TOLERANCE]
+    in_mouth = [component.name for component in cells
+                if mouth[0] + TOLERANCE < component.x + sizes[component.master][0] and component.x < mouth[2] - TOLERANCE
+                and mouth[1] + TOLERANCE < component.y + sizes[component.master][1] and component.y < mouth[3] - TOLERANCE]
+    return [(not inside, f"strip edge lane {lane[0]:.1f} to {lane[1]:.1f} um: {len(inside)} cells"
+             + (f", such as {inside[0]}" if inside else "")),
+            (not in_mouth, f"channel mouth {mouth[0]:.1f} to {mouth[2]:.1f} um: {len(in_mouth)} cells"
+             + (f", such as {in_mouth[0]}" if in_mouth else ""))]
 
 
 def check_pins(design, edges):
@@ -311,6 +325,7 @@ def main():
         if edges:
             checks += [("SRAMs", lambda: check_srams(design, sizes, lefs, edges, core)),
                        ("regions", lambda: check_regions(design, sizes, edges, core)),
+                       ("lane", lambda: check_lane(design, sizes, edges)),
                        ("pins", lambda: check_pins(design, edges))]
         checks += [("layers", lambda: check_floorplan.check_layers(design, level)),
                    ("scan", lambda: check_scan.check(design, os.environ) + check_partition_chains(design))]

@@ -70,6 +70,33 @@ def pdm_register_south(text):
     return move_component(text, name, dy=200000 - y)
 
 
+def strip_edge(text):
+    """The strip's west edge in database units, from the east partitions' place and the partition's width."""
+    lefs = os.environ["MACRO_LEFS"].split()
+    master = os.environ["PARTITION_MASTER"]
+    partition = next(pathlib.Path(lef).read_text() for lef in lefs if master in pathlib.Path(lef).read_text())
+    width = float(re.search(rf"MACRO {master}.*?SIZE ([\d.]+) BY", partition, re.S).group(1))
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    return component_place(text, "u_part1")[0] + round(width * units), units
+
+
+def station_in_lane(text):
+    """Move one station flop against the strip's west edge, into the lane."""
+    name = re.search(r"- (u_partial_align\S*) \S+ \+ (?:FIXED|PLACED)", text).group(1)
+    strip, units = strip_edge(text)
+    x, _ = component_place(text, name)
+    return move_component(text, name, dx=strip + 2 * units - x)
+
+
+def cell_in_channel_mouth(text):
+    """Move one station flop into the mouth of the horizontal channel."""
+    name = re.search(r"- (u_partial_align\S*) \S+ \+ (?:FIXED|PLACED)", text).group(1)
+    strip, units = strip_edge(text)
+    north = component_place(text, "u_part1")[1]
+    x, y = component_place(text, name)
+    return move_component(text, name, dx=strip - 50 * units - x, dy=north - 15 * units - y)
+
+
 def clock_north(text):
     """Move the clock pin to the north edge."""
     return move_pin(text, "clk", y=die_top(text) - 360)
@@ -97,6 +124,8 @@ CASES = [
     ("sram_flipped", sram_flipped, None, "SRAM u_canceller.u_coefficients"),
     ("sram_stack_swapped", sram_stack_swapped, None, "SRAM stack"),
     ("pdm_register_south", pdm_register_south, None, "region pdm_input"),
+    ("station_in_lane", station_in_lane, None, "strip edge lane"),
+    ("cell_in_channel_mouth", cell_in_channel_mouth, None, "channel mouth"),
     ("clock_on_north_edge", clock_north, None, "clock and reset pins"),
     ("pdm_pin_over_partition", pdm_over_partition, None, "PDM pins"),
     ("chain_broken", chain_broken, None, "chain"),

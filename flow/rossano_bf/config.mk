@@ -1,11 +1,16 @@
 # rossano_bf settings by stage
 
 # Partition views
-# The partition is hardened first, and its abstract and slow-corner timing view stand in for its
-# RTL from synthesis on.
+# The partition is hardened first, and its abstract and timing views stand in for its RTL from
+# synthesis on. Its GDS replaces the abstract in the top's GDS.
 PARTITION_VIEWS ?= build/beam_partition
 export BLOCK_LEFS := $(PARTITION_VIEWS)/views/beam_partition.lef
 export BLOCK_LIBS_SLOW := $(PARTITION_VIEWS)/views/beam_partition_slow.lib
+export BLOCK_LIBS_TYP := $(PARTITION_VIEWS)/views/beam_partition_typ.lib
+export BLOCK_LIBS_FAST := $(PARTITION_VIEWS)/views/beam_partition_fast.lib
+export BLOCK_GDS := $(PARTITION_VIEWS)/final.gds
+# The partition's own report of its registers' clock arrivals, whose mean the top's tree balances
+export PARTITION_CLOCK_REPORT := $(PARTITION_VIEWS)/reports/final_clock_tree.txt
 
 # Synthesis
 export MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -89,12 +94,56 @@ export SYNCHRONIZER_FIRST_STAGES := u_reset_sync.stage1*
 
 # Placement
 export PLACE_DENSITY := 0.55
-# Register groups that the plan places: the PDM input register at the north edge, in the free column
-# beside the coefficient SRAM, and the broadcast launch registers on the centre line, in a band of
-# CENTRE_BAND um across the strip's west half.
-export PLACE_REGIONS := pdm_input:north:u_steering.pdm_held*,u_steering.strobe_held* \
-  broadcast_launch:centre:u_steering.broadcast*
-export CENTRE_BAND := 120
+# The PDM input register stands at the north edge, in the free column beside the coefficient SRAM.
+# The broadcast launch registers are left to the placer. Held in a band on the centre line, they
+# put every broadcast and its steering input across the band's edges, beside the stations, and
+# those edges overflowed.
+export PLACE_REGIONS := pdm_input:north:u_steering.pdm_held*,u_steering.strobe_held*
+# Each SRAM's read, address, data and control registers stand in a band this deep under its pin
+# keep-out.
+export SRAM_BAND := 40
+# Bus pins take every second Metal3 track of the east partitions' edges. A lane this wide along
+# the strip's west edge stays free of cells, so that those wires can turn onto Metal2 and Metal4
+# before they reach the stations.
+export STRIP_EDGE_LANE := 30
+# The last stretch of the horizontal channel before the strip stays free of cells as well.
+export CHANNEL_MOUTH := 100
+# The stations' flops get this many free sites on each side, since their pins crowd Metal2 where
+# hundreds of them stand together.
+export STATIONS := u_partial_* u_broadcast_*
+export STATION_PADDING := 4
+# Each row's stations stand in a band STATION_DEPTH um wide east of the lane, from STATION_REACH um
+# beyond the row's outermost bus pin to the centre line. About 490 station flops a row, padded, take
+# 38,000 um2, under half of such a band.
+export STATION_DEPTH := 200
+export STATION_REACH := 20
+
+# Clock tree
+export CLOCK_PORT := clk
+# The trunk runs from the clock port up the west margin to the horizontal channel and east along it
+# to the strip, with a buffer every TRUNK_PITCH um. Each partition's clock pin has a tap buffer of
+# its own in the channel, and the strip's registers have a tree of their own below the trunk's end.
+export TRUNK_BUFFER := sg13g2_buf_16
+export TRUNK_PITCH := 400
+export TAP_BUFFER := sg13g2_buf_8
+# A branch that is clocked early gets as many of these buffers ahead of its root as bring the mean
+# arrival at its registers, a partition's own insertion delay included, nearest the latest branch's.
+export BALANCE_BUFFER := sg13g2_buf_4
+# A small clock gate drives its few registers itself unless their clock edges at the slow corner come
+# slower than this, in ns. It keeps the typical corner well under sign-off's 150 ps at clock pins.
+export CLOCK_SLEW_AIM := 0.15
+# The SRAMs' clock leads their registers' by this much, since the read path holds only about 1.3 ns
+# beside the SRAMs' clock-to-output. Their inputs have ns to spare, and gain hold from it.
+export SRAM_CLOCK_LEAD := 0.5
+# The library's fanout limit of 8 holds on clock nets too, so no cluster takes more sinks.
+export CTS_CLUSTER_SIZE := 8
+export CTS_BUF_DISTANCE := 400
+export CTS_MAX_SKEW := 0.15
+# Hold repair times both corners, and keeps this margin, which the SRAMs' inputs need
+export REPAIR_CORNERS := slow fast
+export HOLD_SLACK_MARGIN := 0.1
+# The routed design's ECO repairs hold that misses this margin on extracted wires
+export ECO_HOLD_MARGIN := 0.05
 
 # Global route
 # Part of each layer is left to the detailed router, most on the crowded lower layers.
@@ -102,3 +151,8 @@ export ROUTE_LAYER_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 # The flow times with scan_en and test_mode free. The global route stage also times the functional
 # mode, which holds them at 0.
 export SDC_FUNC := constraints/rossano_bf_func.sdc
+
+# Routing
+# Antenna repair keeps this margin, in percent, below the allowed ratios
+export ANTENNA_MARGIN := 10
+export ROUTE_ITERATIONS := 64
