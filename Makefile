@@ -63,7 +63,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures eqcheck eqcheck-selftest abstract views check-floorplan check-selftest ci ci-flow early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures equivalence equivalence-selftest abstract views check-floorplan check-selftest ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -205,16 +205,16 @@ pictures: $(GROUTE).odb
 	  --lef $(STDCELL_LEF) $(MACRO_LEFS) --out $(IMAGES)/$(LEVEL)_congestion.png --run "$(RUN_ID)")
 
 # Equivalence of the placed netlist with the RTL in the functional mode (scan enable held at 0)
-eqcheck: $(PLACE).odb
-	$(call run_stage,eqcheck,$(EQUIV) --top $(TOP) --netlist $(PLACE).v --work $(OUT)/eqcheck \
+equivalence: $(PLACE).odb
+	$(call run_stage,equivalence,$(EQUIV) --top $(TOP) --netlist $(PLACE).v --work $(OUT)/equivalence \
 	  --rtl $(RTL_FILES) --include $(RTL_INCLUDES) --define $(RTL_DEFINES) \
 	  --libs $(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --stages $(OUT)/synth/stages \
 	  --clock $(CLOCK_PORT) --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUT) \
 	  --budget $(EQUIV_BUDGET) --threads $(THREADS))
 
 # Equivalence must find a netlist with one gate changed
-eqcheck-selftest: $(PLACE).odb
-	$(call run_stage,eqcheck_selftest,$(EQUIV) --top $(TOP) --netlist $(PLACE).v --work $(OUT)/eqcheck_selftest \
+equivalence-selftest: $(PLACE).odb
+	$(call run_stage,equivalence_selftest,$(EQUIV) --top $(TOP) --netlist $(PLACE).v --work $(OUT)/equivalence_selftest \
 	  --rtl $(RTL_FILES) --include $(RTL_INCLUDES) --define $(RTL_DEFINES) \
 	  --libs $(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --stages $(OUT)/synth/stages \
 	  --clock $(CLOCK_PORT) --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUT) \
@@ -268,7 +268,7 @@ early: ci
 # CI: the flow through placement, its checks, equivalence and the early sign-off run, timed as a whole
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci eqcheck early; \
+	$(MAKE) --no-print-directory ci equivalence early; \
 	echo "ci-flow: $(LEVEL) passed in $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee $(REPORTS)/ci_flow_runtime.txt
 
 clean-level:

@@ -6,7 +6,7 @@ clock gates by synthesis. The package still said 4 lanes when it started, so
 its targets ran with ``RTL_DEFINES=ROSSANO_LANES=3`` on the make command line.
 ``make ci-flow`` ran from an empty build folder at 8 threads. ``groute``,
 ``pictures``, ``abstract``, ``views``, ``check-selftest`` and
-``eqcheck-selftest`` then ran at 6 threads, which redid the layout stages.
+``equivalence-selftest`` then ran at 6 threads, which redid the layout stages.
 Once the package default became 3, the flow ran again without the define. Every
 one of these runs wrote the same ``place.v`` (equal SHA-256) and the same
 figures.
