@@ -40,9 +40,9 @@ signoff_step() {
 # Model and benches
 step model python3 -m pytest -q tests/test_model.py
 step partition_bench signoff_step "$OUT/partition_bench.verdict" run signoff/beam_partition.toml \
-  --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_partition"
+  --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_partition"
 step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml \
-  --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_top"
+  --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top"
 step lanes bash tests/lanes_test.sh
 
 # Partition flow to placement, equivalence and early sign-off
