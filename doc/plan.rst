@@ -459,6 +459,19 @@ partitions' reset path) before it reports ready and accepts the first sample
 start. Register accesses are accepted from the first cycle after reset. Table
 accesses wait in the queue until the clears have finished.
 
+Outlines
+--------
+
+The partition's die is 1,650 x 1,185 um. The width takes the two 784.48 um
+sample banks side by side with a gap for the clock and test pins. The height
+is what 52% utilization gives, counting standard cells and SRAMs over the core
+on the final layout: run ``l3-aim`` reached 51.6% (667,249 um2 of cells and
+330,031 um2 of SRAMs over a core of 1,934,346 um2). The top's die is
+4,080 x 2,450.7 um: a 60 um west margin for the clock trunk, two partitions
+and a 40 um channel across, and the 680 um strip, by two partitions, a 40 um
+channel and the edge margins in height. The channels came out at 39.6 um and
+39.9 um, so that every partition pin stays on its routing track.
+
 Clocks, test and power
 ----------------------
 
