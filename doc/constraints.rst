@@ -129,7 +129,8 @@ Reset
 At the top, ``rst_n`` is asynchronous. It reaches the two flops of
 ``reset_sync`` in the functional mode, and through the test bypass every
 register of the design in the test modes. It has no input delay. A maximum
-delay of 7.2338 ns with ``-ignore_clock_latency`` bounds it in every mode, and
+delay of 20 ns, the test modes' period, with ``-ignore_clock_latency`` bounds
+it in every mode, and
 its hold (removal) check is cut, because its release is synchronized in the
 functional mode and the tester changes it only while the clock is stopped in
 the test modes. The sign-off configuration lists it as a crossing of the
@@ -237,9 +238,16 @@ Exceptions
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - mode files
      - Selects the mode.
-   * - ``set_max_delay -ignore_clock_latency 7.2338 -from rst_n``
+   * - ``set_max_delay -ignore_clock_latency 20.0 -from rst_n``
      - ``rossano_bf.sdc``
-     - Bounds the asynchronous reset in every mode.
+     - Bounds the asynchronous reset in every mode. Only the test bypass
+       carries it past ``reset_sync``, at the 20 ns test period.
+   * - ``set_max_delay -ignore_clock_latency 20.0`` and
+       ``set_false_path -hold`` from ``scan_en`` and ``test_mode``
+     - ``rossano_bf.sdc``, flow only (no mode set)
+     - The flow leaves both free so that shift paths get hold repair. They
+       change only between tests or at the 20 ns test period, and every
+       sign-off mode holds them by case analysis.
    * - ``set_false_path -hold -from rst_n``
      - ``rossano_bf.sdc``
      - The release is synchronized, or comes with the clock stopped.

@@ -159,4 +159,5 @@ own clock tree, routing, the ECO stage and the GDS, with the partition's routed
 views. ``top-final`` is the same flow with the strip's small clock gates moved
 onto its registers' tree, each SRAM's registers beside its pins and each row's
 stations in front of its bus pins, on the partition's smaller outline of
-1,650 x 1,185 um.
+1,650 x 1,185 um. Sign-off passed 26 of its checks, with setup +0.61 ns and
+hold +0.11 ns; its misses stand in ``signoff/pending``.

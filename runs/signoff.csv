@@ -12,3 +12,17 @@ beam_partition,setup_slack_ns,0.507634
 beam_partition,synth_cells,20398
 beam_partition,timed_endpoints,64683
 beam_partition,wire_length_um,2.02237e+06
+rossano_bf,bench_sample_cycles,2880
+rossano_bf,cell_area_um2,628312
+rossano_bf,core_area_um2,9.95115e+06
+rossano_bf,die_area_um2,9.99886e+06
+rossano_bf,excepted_endpoints,13018
+rossano_bf,exceptions,8
+rossano_bf,hold_slack_ns,0.112209
+rossano_bf,max_delays_ns,20
+rossano_bf,period_ns,7.2338
+rossano_bf,power_mw,39.5245
+rossano_bf,setup_slack_ns,0.609057
+rossano_bf,synth_cells,25242
+rossano_bf,timed_endpoints,45126
+rossano_bf,wire_length_um,2.46232e+06

@@ -214,4 +214,45 @@ Not run or not met
   few single tracks, which the detailed router resolved.
 * The layout tool's own timing, whose sign-off aim reads the design 15% slower,
   ends 3 ps short.
-* Sign-off's results on this layout follow below.
+
+Sign-off
+--------
+
+``signoff run signoff/rossano_bf.toml -j 4 --record --out
+build/signoff/rossano_bf_full`` judged this layout with the kit's extra DRC
+rules left out (``[decks] extra_rules = false``), as a release does for a
+block of over 10,000 cells. It took 81 minutes, and wrote the top's figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: bench_sample_cycles=2880 synth_cells=25242 die_area_um2=9.9989e+06 cell_area_um2=6.2831e+05 wire_length_um=2.4623e+06
+            power_mw=39.525 setup_slack_ns=0.60906 hold_slack_ns=0.11221 clock_latency_ns=3.607 clock_skew_ns=0.207
+            port_skew_ns=0.13 clock_slew_ps=85.7 ir_drop_pct=0.105
+   SIGNOFF FAIL rossano_bf (not signed off): 26 passed; failed: mutants, drc, lvs, levels
+
+26 checks passed, among them slack, clocks, electrical, antenna, routing,
+grid, ir, power, equiv, rtl, gatesim and structure. Of the four that failed:
+
+* ``drc`` failed one rule, 16,384 markers (the report's cap) of
+  ``metal1_pin_Offgrid``, all inside the partitions. They are the pin shapes of
+  the kit's own SRAM layout (``RM_IHPSG13_1P_BLDRV`` in the 256x64), which sit
+  1 nm off the 5 nm grid. The kit's 256x48 layout has 513 such shapes too, but
+  the top's own SRAMs are taken as the kit's black boxes and raise none, and so
+  are the partition's SRAMs in its own run, which passed DRC. Only SRAMs inside
+  a hardened block are checked at the top. This stands in ``signoff/pending`` as
+  a fault of the command.
+* ``lvs`` and ``levels`` found no passing run of the partition on its GDS,
+  although that GDS was unchanged from the partition's own passing run, whose
+  report names it. The cause was not found. Run again afterwards with ``--only
+  lvs,levels`` (``build/signoff/rossano_bf_lvs``), both passed, LVS with the
+  partition as a black box that passed at its own level:
+
+  .. code-block:: text
+
+     PASS  lvs          12 of 12 items passed, 559 s
+           note: black boxes, not checked inside: beam_partition (passed in .../build/signoff/beam_partition/report.json)
+     PASS  levels       1 of 1 items passed, 0 s
+* ``mutants`` caught 23 of 30 mutants of the top's RTL (76.7%, at least 85%).
+  That is the testbench's figure, whose row in ``signoff/pending`` predates
+  this run.
