@@ -110,9 +110,11 @@ def read(path):
                 design.blockages.append((tuple(int(value) * scale for value in box), soft))
 
     # Signal nets as lists of (component or PIN, pin)
+    # Read the connections ahead of the first '+', since routed wires follow it as coordinate pairs
     for item in statements(section(text, "NETS")):
         name = plain(item.split()[1])
-        design.nets[name] = [(plain(owner), plain(pin)) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+        connections = re.split(r"\s\+\s", item, maxsplit=1)[0]
+        design.nets[name] = [(plain(owner), plain(pin)) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                              if owner != "*"]
 
     # Layers that each supply net's wires use

@@ -261,6 +261,10 @@ def check_pins(design, edges):
     return results
 
 
+# Cells that a scan path may pass or touch: buffers, inverters and the router's antenna diodes
+PASSIVE = check_scan.BUFFERS + check_scan.INVERTERS + ("sg13g2_antennanp",)
+
+
 def check_partition_chains(design):
     """Top scan ports reach each partition's chains, through buffers only."""
     results = []
@@ -274,16 +278,16 @@ def check_partition_chains(design):
     for index, part in enumerate(parts):
         for chain in range(each):
             port = f"{setting('SCAN_IN')}[{index * each + chain}]"
-            sinks, _ = netlist.spread(design.pins[port].net, through_inverters=False)
-            sinks = [(owner, pin) for owner, pin, _, _ in sinks
-                     if (owner, pin) != ("PIN", port) and not check_scan.matches(netlist.master(owner) or "", check_scan.BUFFERS)]
-            if sinks != [(part, f"{setting('SCAN_IN')}[{chain}]")]:
-                faults.append(f"{port} does not reach {part}/{setting('SCAN_IN')}[{chain}] alone")
+            sinks, _ = netlist.spread(design.pins[port].net, through_inverters=True)
+            sinks = [(owner, pin, inversions) for owner, pin, inversions, _ in sinks
+                     if (owner, pin) != ("PIN", port) and not check_scan.matches(netlist.master(owner) or "", PASSIVE)]
+            if [(owner, pin, inversions % 2) for owner, pin, inversions in sinks] != [(part, f"{setting('SCAN_IN')}[{chain}]", 0)]:
+                faults.append(f"{port} does not reach {part}/{setting('SCAN_IN')}[{chain}] alone and uninverted")
             out = f"{setting('SCAN_OUT')}[{index * each + chain}]"
             sinks, _ = netlist.spread(netlist.net_of_pin.get((part, f"{setting('SCAN_OUT')}[{chain}]")),
-                                      through_inverters=False)
-            if ("PIN", out) not in [(owner, pin) for owner, pin, _, _ in sinks]:
-                faults.append(f"{part}/{setting('SCAN_OUT')}[{chain}] does not reach {out}")
+                                      through_inverters=True)
+            if ("PIN", out, 0) not in [(owner, pin, inversions % 2) for owner, pin, inversions, _ in sinks]:
+                faults.append(f"{part}/{setting('SCAN_OUT')}[{chain}] does not reach {out} uninverted")
     results.append((parts and not faults, f"partition chains: {len(parts)} partitions x {each} chains on their own "
                     f"scan ports" + (f", {len(faults)} faults, first: {faults[0]}" if faults else "")))
     return results
