@@ -63,7 +63,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures equivalence equivalence-selftest abstract views check-floorplan check-selftest ci ci-flow early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -260,6 +260,10 @@ check-selftest: $(PLACE).odb
 	$(call run_stage,check_selftest_floorplan,$(PYTHON) $(FLOORPLAN_SELFTEST) --def $(PLACE).def --out $(OUT)/selftest)
 	$(call run_stage,check_selftest_ci,$(PYTHON) scripts/ci_selftest.py --pnr "$(PNR)" --odb $(PLACE).odb --sdc $(SDC) --out $(OUT)/selftest)
 
+# The final layout's checks must fail on damaged copies of the routed DEF too
+check-selftest-final: $(FINAL).odb
+	$(call run_stage,check_selftest_final,$(PYTHON) $(FLOORPLAN_SELFTEST) --def $(FINAL).def --stage final --out $(OUT)/selftest_final)
+
 # Early sign-off on the placed DEF
 early: ci
 	@test -f signoff/$(LEVEL).toml || { echo "early: signoff/$(LEVEL).toml is missing"; exit 1; }
@@ -273,3 +277,6 @@ ci-flow:
 
 clean-level:
 	rm -rf $(OUT)
+
+# Checks and views of the final layouts, each in a make include of its own
+-include flow/flat.mk flow/netlist_checks.mk flow/handoff.mk
