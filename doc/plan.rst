@@ -472,6 +472,46 @@ and a 40 um channel across, and the 680 um strip, by two partitions, a 40 um
 channel and the edge margins in height. The channels came out at 39.6 um and
 39.9 um, so that every partition pin stays on its routing track.
 
+Strip placement
+---------------
+
+The strip's placement is held to a few bands, because its buses and SRAMs
+crowd the routing near its west edge. The flow settings in
+``flow/rossano_bf/config.mk`` give each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Extent
+     - Contents
+   * - Edge lane
+     - 30 um along the strip's west edge
+     - no cells, so that the bus wires from the east partitions' pins can
+       change layers before the stations
+   * - Channel mouth
+     - the last 100 um of the horizontal channel
+     - no cells, for the same reason
+   * - Station bands
+     - 200 um east of the lane, from 20 um beyond the row's outermost bus
+       pin to the centre line, one for each row
+     - the alignment and strip stations of that row (about 490 flops), each
+       padded by 4 sites
+   * - SRAM bands
+     - 40 um under each SRAM's pin keep-out
+     - the SRAM's read, address, data and control registers
+   * - PDM region
+     - at the north edge, below the PDM pins
+     - the PDM capture registers
+
+Each of the strip's three SRAMs is clocked 0.5 ns ahead of its registers. The read path
+gains that time, and the address and data paths, which have several ns to
+spare, gain hold margin from it. In the partition the read-data registers of
+the four SRAMs stand a median of 49 to 96 um and at most 272 um from their
+pins. Flat timing of the final pair (run ``top-h1``) gives the worst SRAM read
+path as the direction grid's, at +0.566 ns at the slow corner, which is also
+the design's worst setup path.
+
 Clocks, test and power
 ----------------------
 
