@@ -107,14 +107,14 @@ library's limit of 2.507 ns.
      - Transition (ns)
      - Top buffers (bits, most in series)
    * - ``u_part1/partial_out`` to the alignment station
-     - 104
+     - 98 of 104
      - +5.021
      - +0.697
      - +0.254
      - 0.515
      - 111 (66, 4)
    * - ``u_part2/partial_out`` to the alignment station
-     - 104
+     - 98 of 104
      - +5.112
      - +0.751
      - +0.280
@@ -142,7 +142,7 @@ library's limit of 2.507 ns.
      - 0.402
      - 52 (38, 5)
    * - ``u_part2/partial_pass_out`` to the strip station
-     - 104
+     - 98 of 104
      - +4.836
      - +0.656
      - +0.270
@@ -211,7 +211,46 @@ slack, so they were left as they are.
 Tracks
 ------
 
-At global route of the first top placement, the strip's west edge used 97 to
-98% of its routable Metal3 tracks, because the bus pins take every second
-track, and global route overflowed at 67 gcells there (Metal2 56, Metal4 11).
-The channels used 25% at most.
+The table below sets the bits of each bus segment against the routing tracks
+that cross it in the final layout of run ``top-h1``. Each segment is a line
+across the buses' path, and a bit crosses it when the register or partition
+pin that launches it and the one that captures it lie on opposite sides.
+Tracks are those of each layer whose preferred direction crosses the line
+within the span, less those that partition, SRAM or supply metal blocks there.
+Bus wires and all wires are the routed pieces that cross the line, and use is
+all wires over tracks. ``scripts/bus_tracks.py`` writes the table from the
+routed DEF and the LEF views, and exits with 1 where a segment has more bits
+than tracks. ``scripts/bus_tracks_selftest.py`` shows it failing on damaged
+copies of the layout.
+
+.. code-block:: text
+
+   python3 scripts/bus_tracks.py --def build/rossano_bf/final.def \
+       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run top-h1 --out doc/generated/bus_tracks.rst
+
+.. include:: generated/bus_tracks.rst
+
+The strip's west edge is the tightest segment, with about four tracks a bit.
+The east partitions' bus pins stand on every second Metal3 track of a 282 um
+band there, and every bit leaves its pin on Metal3, so the buses take 49% of
+the Metal3 tracks, which is 98% of the half that global route may use. At
+global route of the first top placement (``top-place``) this edge overflowed
+at 67 gcells. The 30 um lane free of cells along the edge now lets the wires
+spread over Metal3 and Metal5, and at the station band's west edge they take
+22% and 12% of those layers. The vertical channel carries its 168 bits
+straight across on Metal3, at 30 to 34% use.
+
+The partials of partitions 1 and 2, and that of partition 3 on its way through
+partition 2, carry 98 of their 104 bits into the strip. The combiner takes the
+round index (partial bits 98 to 103) from partition 0 alone, so synthesis
+removed the stations of those bits in the other partials.
+
+No partial or broadcast bit passes an SRAM. The line beside the SRAM stack is
+crossed only by the PDM capture bus and the clock and scan nets of the SRAMs'
+registers. Across the strip's centre line, 212 bits run between the two rows'
+stations and the combiner, on a quarter of the vertical tracks.
+
+The tracks are an estimate of what the router can use, because they are
+counted at one line with each layer's minimum width and spacing. Wide-metal
+and end-of-line spacing, signal vias, pin access and the routing inside the
+partitions are left out.

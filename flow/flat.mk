@@ -39,3 +39,14 @@ $(FLAT)/%.rpt: $(FLAT_INPUTS)
 flat-timing-selftest: $(FLAT)/summary.txt
 	$(call run_stage,flat_selftest,$(PYTHON) scripts/flat_report.py --folder $(FLAT) --corners $(FLAT_CORNERS) \
 	  --modes $(FLAT_MODES) --partitions $(PARTITION_INSTANCES) --selftest $(FLAT)/selftest)
+
+# Bus bits against routing tracks, and the top's buffers on each bus, on the final layout
+.PHONY: bus-tracks bus-tracks-selftest
+bus-tracks: $(FINAL).odb
+	$(call run_stage,bus_tracks,$(PYTHON) scripts/bus_tracks.py --def $(FINAL).def \
+	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --run "$(RUN_ID)" --out $(REPORTS)/bus_tracks.rst)
+	$(call run_stage,bus_buffers,$(PYTHON) scripts/top_bus_buffers.py --def $(FINAL).def)
+
+bus-tracks-selftest: $(FINAL).odb
+	$(call run_stage,bus_tracks_selftest,$(PYTHON) scripts/bus_tracks_selftest.py --def $(FINAL).def \
+	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --out $(OUT)/selftest_tracks)
