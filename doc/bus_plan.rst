@@ -59,8 +59,9 @@ its east counterpart, so a bus crosses the vertical channel straight.
 Latency
 -------
 
-Measured by the bus latency test (``tests/bus_latency``) on the RTL, with a
-marked table read answer and a sample start.
+Measured by the bus latency test (``tests/bus_latency``) with a marked table
+read answer and a sample start, on the RTL and on the final netlists of both
+levels (run ``netlist-checks``). Both give the figures below.
 
 .. list-table::
    :header-rows: 1

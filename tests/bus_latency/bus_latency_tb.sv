@@ -2,7 +2,14 @@
 
 `timescale 1ns/1ps
 
-// Probes inside the top's own logic. A netlist run defines them to its net names.
+// Probes inside the top's own logic. A netlist run reads them from the flops'
+// Q pins, which tests/bus_latency/netlist_probes.py lists in netlist_probes.svh.
+`ifdef NETLIST_PROBES
+  `define PROBE_LAUNCH(p) netlist_launch[(p) * BROADCAST_WIDTH +: BROADCAST_WIDTH]
+  `define PROBE_SUM_INPUT(p) netlist_sum[p]
+  `define PROBE_ANSWER_VALID netlist_answer_valid[0]
+  `define PROBE_ANSWER_DATA netlist_answer_data
+`endif
 `ifndef PROBE_LAUNCH
   `define PROBE_LAUNCH(p) dut.broadcast[p]
 `endif
@@ -57,6 +64,12 @@ module bus_latency_tb;
   int leave [PATHS][PARTITIONS];
   int arrive [PATHS][PARTITIONS];
 
+  // first beam word of any round to leave each partition
+  int first_beam [PARTITIONS];
+
+  // positions whose round index is probed at the sum input
+  logic [PARTITIONS-1:0] round_probed;
+
   // port nets of the four partitions
   logic [PARTITIONS-1:0][BROADCAST_WIDTH-1:0] launch;
   logic [PARTITIONS-1:0][BROADCAST_WIDTH-1:0] broadcast_port;
@@ -85,6 +98,30 @@ module bus_latency_tb;
     .scan_in('0),
     .scan_out(scan_out)
   );
+
+  // Probed bits of a netlist, or every bit of the RTL
+  wire [PARTITIONS-1:0][BROADCAST_WIDTH-1:0] launch_probed;
+  wire [PARTITIONS-1:0][PARTIAL_WIDTH-1:0]   sum_probed;
+  wire [64:0]                                answer_probed;
+`ifdef NETLIST_PROBES
+  wire [PARTITIONS*BROADCAST_WIDTH-1:0] netlist_launch;
+  wire [PARTITIONS*BROADCAST_WIDTH-1:0] netlist_launch_probed;
+  wire [PARTIAL_WIDTH-1:0]              netlist_sum0, netlist_sum1, netlist_sum2, netlist_sum3;
+  wire [PARTIAL_WIDTH-1:0]              netlist_sum0_probed, netlist_sum1_probed;
+  wire [PARTIAL_WIDTH-1:0]              netlist_sum2_probed, netlist_sum3_probed;
+  wire [PARTITIONS-1:0][PARTIAL_WIDTH-1:0] netlist_sum;
+  wire [0:0]                            netlist_answer_valid, netlist_answer_valid_probed;
+  wire [63:0]                           netlist_answer_data, netlist_answer_data_probed;
+  `include "netlist_probes.svh"
+  assign netlist_sum = {netlist_sum3, netlist_sum2, netlist_sum1, netlist_sum0};
+  assign launch_probed = netlist_launch_probed;
+  assign sum_probed = {netlist_sum3_probed, netlist_sum2_probed, netlist_sum1_probed, netlist_sum0_probed};
+  assign answer_probed = {netlist_answer_valid_probed, netlist_answer_data_probed};
+`else
+  assign launch_probed = '1;
+  assign sum_probed = '1;
+  assign answer_probed = '1;
+`endif
 
   // Watch the launch register, the partition ports and the combiner
   `define WATCH(p, part) \
@@ -128,6 +165,32 @@ module bus_latency_tb;
   task automatic fail(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  // Every watched bit must be probed, but for the round index of a sum input,
+  // which synthesis may drop where the combiner reads only partition 0's tag
+  task automatic check_probes();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int b = 0; b < BROADCAST_WIDTH; b++) begin
+        if (launch_probed[p][b] !== 1'b1) begin
+          fail($sformatf("launch bit %0d of partition %0d is not probed", b, p));
+        end
+      end
+      for (int b = 0; b < PARTIAL_WIDTH; b++) begin
+        if (sum_probed[p][b] !== 1'b1 && (b < TAG_ROUND_LSB || b >= TAG_ROUND_LSB + ROUND_BITS)) begin
+          fail($sformatf("sum input bit %0d of partition %0d is not probed", b, p));
+        end
+      end
+      round_probed[p] = (sum_probed[p][TAG_ROUND_LSB +: ROUND_BITS] === '1);
+      if (!round_probed[p]) begin
+        $display("partition %0d: round index absent at the sum input, its first beam word counts as round 0", p);
+      end
+    end
+    for (int b = 0; b < 65; b++) begin
+      if (answer_probed[b] !== 1'b1) begin
+        fail($sformatf("answer bit %0d is not probed", b));
+      end
+    end
   endtask
 
   // clock
@@ -210,8 +273,11 @@ module bus_latency_tb;
             && partial_port[p][TAG_KIND] === KIND_BEAM && partial_port[p][TAG_ROUND_LSB +: ROUND_BITS] === '0) begin
           leave[PARTIAL_BEAM][p] = cycle;
         end
-        if (arrive[PARTIAL_BEAM][p] < 0 && sum_input[p][TAG_VALID] === 1'b1
-            && sum_input[p][TAG_KIND] === KIND_BEAM && sum_input[p][TAG_ROUND_LSB +: ROUND_BITS] === '0) begin
+        if (first_beam[p] < 0 && partial_port[p][TAG_VALID] === 1'b1 && partial_port[p][TAG_KIND] === KIND_BEAM) begin
+          first_beam[p] = cycle;
+        end
+        if (arrive[PARTIAL_BEAM][p] < 0 && sum_input[p][TAG_VALID] === 1'b1 && sum_input[p][TAG_KIND] === KIND_BEAM
+            && (!round_probed[p] || sum_input[p][TAG_ROUND_LSB +: ROUND_BITS] === '0)) begin
           arrive[PARTIAL_BEAM][p] = cycle + 1;
         end
       end
@@ -265,6 +331,14 @@ module bus_latency_tb;
       end
     end
 
+    // The stations keep order, so the first beam word to arrive is the first to leave, which must be round 0
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (first_beam[p] != leave[PARTIAL_BEAM][p]) begin
+        fail($sformatf("first beam word leaves partition %0d in cycle %0d, round 0 in %0d", p, first_beam[p],
+                       leave[PARTIAL_BEAM][p]));
+      end
+    end
+
     // Check that the common beats arrive and leave together
     for (int p = 1; p < PARTITIONS; p++) begin
       if (arrive[BROADCAST_START][p] != arrive[BROADCAST_START][0]) begin
@@ -297,6 +371,10 @@ module bus_latency_tb;
         arrive[path][p] = -1;
       end
     end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first_beam[p] = -1;
+    end
+    round_probed = '1;
     rst_n = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -305,6 +383,7 @@ module bus_latency_tb;
 
     $display("bus latency: %0d lanes, %0d-bit partials, expected broadcast %0d, partial %0d (0: not checked)",
              LANES, PARTIAL_WIDTH, expected_broadcast, expected_partial);
+    #1 check_probes();
     repeat (RESET_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
     $display("cycle %0d: reset released", cycle);

@@ -224,7 +224,7 @@ def flatten(modules, top):
     return nets, cells, sinks
 
 
-def trace_chain(nets, cells, sinks, scan_masters, scan_in, scan_out, port, visited):
+def trace_chain(nets, cells, sinks, scan_masters, scan_in, scan_out, port, visited, route, members):
     """Follow one chain from its input port through buffers, inverters and scan flops to its output."""
     outputs = {path: pins for cell, path, pins in cells}
     out_net = nets.find(f"{scan_out}[{port}]")
@@ -241,6 +241,7 @@ def trace_chain(nets, cells, sinks, scan_masters, scan_in, scan_out, port, visit
             if current in seen:
                 continue
             seen.add(current)
+            route.add(current)
             if current == out_net:
                 steps.append(("port", None, inverted))
             for cell, path, pin in sinks.get(current, []):
@@ -259,6 +260,7 @@ def trace_chain(nets, cells, sinks, scan_masters, scan_in, scan_out, port, visit
         if path in visited:
             return length, inversions, f"flop {path} is reached twice"
         visited.add(path)
+        members.append(path)
         length += 1
         q = outputs[path].get("Q", [])
         if not q:
@@ -334,6 +336,7 @@ def main():
                         help="netlist of a hardened block that the level instantiates; its chains are then shifted too")
     parser.add_argument("--test-mode", default="test_mode", help="test mode port, held high")
     parser.add_argument("--build", help="work folder (default build/checks/scan_shift/LEVEL)")
+    parser.add_argument("--cells", help="folder of the converted cell models (default the work folder)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds the simulation may take")
     args = parser.parse_args()
     build = os.path.abspath(args.build or os.path.join(ROOT, "build", "checks", "scan_shift", args.level))
@@ -365,13 +368,33 @@ def main():
     if skipped:
         say(f"scan ports {skipped} lead into hardened blocks and are not shifted (no --block netlist given)")
 
-    # Trace each chain for its length and inversions
+    # Chain j of the n-th block, in the order of the instances' names, enters on port n * width + j
+    blocks = sorted(((instance, modules[cell]) for cell, instance, connections in module.instances if cell in modules),
+                    key=lambda item: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item[0])])
+    places = {}
+    base = 0
+    for instance, block in blocks:
+        for j in range(len(block.bits(settings["SCAN_IN"]))):
+            places[base + j] = (instance, j)
+        base += len(block.bits(settings["SCAN_IN"]))
+
+    # Trace each chain for its length and inversions, and check where it runs
     failed = 0
     chains = []
     visited = set()
     for port in ports:
+        route = set()
+        members = []
         length, inversions, problem = trace_chain(nets, cells, sinks, scan_masters, settings["SCAN_IN"],
-                                                  settings["SCAN_OUT"], port, visited)
+                                                  settings["SCAN_OUT"], port, visited, route, members)
+        owners = sorted({path.split("/")[0] if "/" in path else args.level for path in members})
+        instance, j = places.get(port, (args.level, None))
+        if j is not None and not {nets.find(f"{instance}/{settings['SCAN_IN']}[{j}]"),
+                                  nets.find(f"{instance}/{settings['SCAN_OUT']}[{j}]")} <= route:
+            problem = problem or f"does not run through chain {j} of {instance}"
+        if not problem and owners != [instance]:
+            problem = f"its flops lie in {', '.join(owners)}, not only in {instance}"
+        where = f"{instance} chain {j}" if j is not None else f"{instance} own logic"
         if problem:
             say(f"chain {port}: FAIL, broken: {problem}")
             failed += 1
@@ -379,7 +402,7 @@ def main():
             say(f"chain {port}: FAIL, no flops between the ports")
             failed += 1
         else:
-            say(f"chain {port}: traced, {length} flops, {inversions} inversions")
+            say(f"chain {port}: traced, {length} flops, {inversions} inversions, {where}")
             chains.append((port, length, inversions))
     flops = sum(1 for cell, path, pins in cells if cell in scan_masters)
     outside = flops - len(visited)
@@ -393,7 +416,9 @@ def main():
 
     # Simulate the shift with the kit's cells
     try:
-        models = cell_models(os.path.join(ROOT, "build", "checks", "scan_shift"), settings["STDCELL_LIB_SLOW"])
+        cells_folder = os.path.abspath(args.cells or build)
+        os.makedirs(cells_folder, exist_ok=True)
+        models = cell_models(cells_folder, settings["STDCELL_LIB_SLOW"])
     except (OSError, RuntimeError) as error:
         say(f"scan shift FAIL: {error}")
         return 1
