@@ -27,7 +27,6 @@ rtl_part = $(shell $(PYTHON) scripts/rtl_files.py $(1) $(LEVEL) $(if $(RTL_SOURC
 export RTL_FILES := $(call rtl_part,files)
 export RTL_INCLUDES := $(call rtl_part,inc)
 export RTL_DEFINES := $(call rtl_part,defines)
-RTL_LIST := $(call rtl_part,source)
 export SDC ?= constraints/$(LEVEL).sdc
 
 # Floorplan planner and checks, which a level's config may replace with its own
@@ -79,9 +78,11 @@ gds: $(FINAL).gds
 abstract: $(ABSTRACT).lef
 
 # Synthesis
+# The design description's file list, includes and defines are hashed, not the file, whose bench list
+# synthesis does not read
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)"; exit 1; }
-	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_LIST) $(RTL_FILES) $(SDC) $(BLOCK_LIBS_SLOW) \
+	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_FILES) $(SDC) $(BLOCK_LIBS_SLOW) \
 	  --values "$(TOOL_VERSIONS)" $(TOP) $(MACROS) $(SYNTH_EFFORT) $(RESET_PORT) "$(SYNTH_DONT_USE)" \
 	  "$(RTL_INCLUDES)" "$(RTL_DEFINES)" $(KIT_SETTINGS)
 
