@@ -21,7 +21,7 @@ rossano_bf,exceptions,8
 rossano_bf,hold_slack_ns,0.112209
 rossano_bf,max_delays_ns,20
 rossano_bf,period_ns,7.2338
-rossano_bf,power_mw,39.5245
+rossano_bf,power_mw,165.311
 rossano_bf,setup_slack_ns,0.609057
 rossano_bf,synth_cells,25242
 rossano_bf,timed_endpoints,45126
