@@ -117,11 +117,15 @@ procedure of the sign-off command, which after the tree takes the strip
 register nearest the mean arrival as the reference pin of every port delay.
 The chip's tools do not have that procedure, so the hand-off SDC expresses the
 same arrival with a virtual clock. It defines ``clk_io`` with the period of
-``clk``, gives it a source latency (``set_clock_latency -source``) equal to the
-mean arrival that ``mean_clock_arrival clk`` reports on the final layout at
-each corner, and sets the port delays against ``clk_io``. The latency must be
+``clk``, gives it an early and a late source latency (``set_clock_latency
+-source``), the means of the registers' early and late clock arrivals on the
+final layout at each corner, and sets the port delays against ``clk_io``. The
+midpoint of the two is the arrival that ``mean_clock_arrival clk`` reports.
+Two values are needed because the derates apply to the reference register's
+clock path in the committed reading but not to a latency. The latency must be
 a source latency, since a virtual clock's network latency is dropped once the
-tree is built.
+tree is built. The hand-off views document gives the measured arrivals and the
+check of the hand-off SDC against the committed one.
 
 Reset
 -----
