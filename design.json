@@ -68,7 +68,8 @@
       "+test=srp",
       "+test=tables",
       "+test=rounding",
-      "+test=reset_mid +test_mode"
+      "+test=reset_mid +test_mode",
+      "+test=reset_stop +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -27,6 +27,7 @@ module lobe_checker
   logic        held;
   logic [26:0] held_word;
   logic        trace;
+  logic        reset_seen;
 
   // load the expected words
   initial begin
@@ -39,6 +40,7 @@ module lobe_checker
     held = 1'b0;
     held_word = '0;
     trace = $test$plusargs("trace_lobes");
+    reset_seen = 1'b0;
     errors = 0;
     received = 0;
     sets = 0;
@@ -97,7 +99,17 @@ module lobe_checker
     index++;
   endtask
 
+  // Note a reset that may come and go with the clock stopped.
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
   always @(posedge clk) begin
+    if (rst_n && reset_seen && cycle > 0) begin
+      close_segment();
+      held = 1'b0;
+    end
+    reset_seen = 1'b0;
     if (!rst_n) begin
       if (cycle >= 0 && !in_reset) begin
         close_segment();

@@ -29,6 +29,7 @@ module register_driver
   logic        in_reset;
   logic        timed_out;
   logic        trace;
+  logic        reset_seen;
 
   // load the operation list
   initial begin
@@ -44,6 +45,7 @@ module register_driver
     in_reset = 1'b0;
     timed_out = 1'b0;
     trace = $test$plusargs("trace_registers");
+    reset_seen = 1'b0;
     errors = 0;
     completed = 0;
     finished = 1'b0;
@@ -168,7 +170,17 @@ module register_driver
     index++;
   endtask
 
+  // Note a reset that may come and go with the clock stopped.
+  always @(negedge rst_n) begin
+    reset_seen = 1'b1;
+  end
+
   always @(posedge clk) begin
+    if (rst_n && reset_seen && cycle > 0) begin
+      $display("cycle %0d: register driver saw a reset with the clock stopped", cycle);
+      enter_reset();
+    end
+    reset_seen = 1'b0;
     if (!rst_n) begin
       if (cycle >= 0 && !in_reset) begin
         enter_reset();

@@ -23,6 +23,11 @@ module rossano_bf_tb;
   localparam int SETUP_RESET_CYCLE = 8;
   localparam int SETUP_WINDOW = 16;
 
+  // A reset cycle word with this bit set names a reset that is applied while
+  // the clock is stopped.
+  localparam logic [31:0] RESET_STOPPED = 32'h8000_0000;
+  localparam real STOP_PHASE_NS = 20.0;
+
   logic                   clk;
   logic                   rst_n;
   logic [31:0]            pdm_data;
@@ -50,6 +55,7 @@ module rossano_bf_tb;
   int          run_errors;
   logic [31:0] noise;
   logic        done;
+  logic        stop_request;
 
   logic        registers_finished;
   int          register_errors;
@@ -148,13 +154,23 @@ module rossano_bf_tb;
     end
   end
 
-  // run the clock at +period_ns
+  // Run the clock at +period_ns. A stopped reset holds the clock low after
+  // the falling edge, pulses rst_n and starts the clock again, so that the
+  // reset acts with no clock edge, as from a tester in test mode.
   initial begin
     period_ns = 7.2338;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+      if (stop_request) begin
+        $display("cycle %0d: clock stopped, reset pulsed", cycle);
+        #(STOP_PHASE_NS) rst_n <= 1'b0;
+        #(STOP_PHASE_NS) rst_n <= 1'b1;
+        #(STOP_PHASE_NS) stop_request <= 1'b0;
+        $display("cycle %0d: clock restarted", cycle);
+      end
     end
   end
 
@@ -187,21 +203,45 @@ module rossano_bf_tb;
     run_errors = 0;
     noise = 32'h1234_5678;
     done = 1'b0;
+    stop_request = 1'b0;
   end
 
   function automatic int reset_start(int i);
-    return int'(setup[SETUP_RESET_CYCLE + i]);
+    return int'(setup[SETUP_RESET_CYCLE + i] & ~RESET_STOPPED);
   endfunction
 
+  function automatic logic reset_stopped(int i);
+    return (setup[SETUP_RESET_CYCLE + i] & RESET_STOPPED) != 0;
+  endfunction
+
+  // Refuse stopped resets without test_mode, since only the raw port reset
+  // acts with the clock stopped.
+  initial begin
+    #1;
+    for (int i = 0; i < int'(setup[SETUP_RESETS]) && i < 8; i++) begin
+      if (reset_stopped(i) && !test_mode) begin
+        $display("BENCH FAIL: case has a reset with the clock stopped, run it with +test_mode");
+        $finish;
+      end
+    end
+  end
+
   // Drive the cycle count and the resets. Reset i holds rst_n low for
-  // exactly RESET_CYCLES cycles from the cycle that the case gives.
+  // exactly RESET_CYCLES cycles from the cycle that the case gives. A
+  // stopped reset at cycle S stops the clock after the edge that ends cycle
+  // S - 1, so that cycle S is the first one after it.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle + 1 == 0) begin
       rst_n <= 1'b1;
       $display("cycle 0: reset released");
     end
-    if (reset_index < int'(setup[SETUP_RESETS])) begin
+    if (reset_index < int'(setup[SETUP_RESETS]) && reset_stopped(reset_index)) begin
+      if (cycle + 1 == reset_start(reset_index)) begin
+        stop_request <= 1'b1;
+        reset_index <= reset_index + 1;
+      end
+    end else if (reset_index < int'(setup[SETUP_RESETS])) begin
       if (cycle + 1 == reset_start(reset_index)) begin
         rst_n <= 1'b0;
         $display("cycle %0d: reset asserted for %0d cycles", cycle + 1, RESET_CYCLES);

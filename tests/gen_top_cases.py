@@ -36,6 +36,7 @@ WORD_END = 0xFFFFFFFF
 
 NO_CYCLE = 0x7FFFFFFF
 RESET_CYCLES = 4
+RESET_STOPPED = 1 << 31
 
 # setup word positions
 SETUP_WORDS = 32
@@ -243,24 +244,29 @@ class Case:
 
     # resets
 
-    def reset(self, cycle, early=0):
+    def reset(self, cycle, early=0, stopped=False):
         """Assert rst_n for the minimum length from a cycle and start a fresh model.
 
         The next access is presented early cycles before reset ends and held.
+        A stopped reset comes with the clock stopped after the edge that ends
+        cycle - 1, so that cycle is the first one after it.
         """
         if len(self.resets) >= MAX_RESETS:
             raise ValueError(f"{self.name}: too many resets")
+        length = 0 if stopped else RESET_CYCLES
+        if stopped and self.free >= cycle:
+            raise ValueError(f"{self.name}: register traffic still planned at the stopped reset at {cycle}")
         self.advance(cycle)
         for start, _ in self.strobes[self.fed:]:
-            if start < cycle + RESET_CYCLES + 16:
+            if start < cycle + length + 16:
                 raise ValueError(f"{self.name}: strobe at {start} too close to the reset at {cycle}")
         for word in self.words:
             if word[0] > cycle - OUTPUT_SPAN and not word[1] & WORD_MARKER:
                 word[1] |= WORD_OPTIONAL
         self.words.append([cycle, WORD_MARKER])
-        self.resets.append(cycle)
+        self.resets.append(cycle | (RESET_STOPPED if stopped else 0))
         self.segment += 1
-        self.origin = cycle + RESET_CYCLES
+        self.origin = cycle + length
         self.model = RossanoModel(self.lanes)
         self.queued_since_reset = 0
         self.free = self.origin
@@ -615,6 +621,42 @@ def reset_mid(lanes):
     return case, end
 
 
+def reset_stop(lanes):
+    """Resets with the clock stopped in test mode, just after a lobe delay write is acknowledged."""
+    case = Case("reset_stop", lanes)
+    interval = case.sizes.strobe_min_cycles
+    samples = 5
+    delay_write = top.table_address(2, pkg.TARGET_LOBE_DELAY, 3, 0)
+    coefficients = []
+    for p in range(pkg.PARTITIONS):
+        coefficients += standard.table_writes(p, pkg.TARGET_COEFFICIENT, standard.coefficient_table())
+
+    # Load the coefficients from the first cycle, steer lobe 0 to the delays
+    # that reset left, and form a few samples.
+    def segment(number):
+        bring_up(case, coefficients, registers=[(top.FRAME_LENGTH, 2)], steer=0x1)
+        words = standard.pdm_plane_wave(60, samples, frequency=900.0 + 100.0 * number,
+                                        amplitude=0.3, noise=0.05, seed=40 + number)
+        return start_samples(case, words, interval)
+
+    # After the last scan of each segment, write a delay of lobe 0 and stop
+    # the clock 4 to 10 cycles after the request, while the write may still
+    # be on its way to the partition. The reset must lose the write, which
+    # the next segment's steer would otherwise show.
+    for number, offset in enumerate(range(4, 11)):
+        sample_cycles = segment(number)
+        read_status_block(case, sample_cycles[-1] + 1540)
+        request = case.free + 10
+        case.write(delay_write, 50 << 5, at=request)
+        case.deadline(request + offset - 1)
+        case.reset(request + offset, stopped=True)
+
+    sample_cycles = segment(7)
+    read_status_block(case, sample_cycles[-1] + 2400)
+    end = end_after(case, sample_cycles[-1])
+    return case, end
+
+
 def backpressure(lanes):
     """lobe_ready low across frame ends: whole groups dropped and counted."""
     case = Case("backpressure", lanes)
@@ -950,6 +992,7 @@ RUNS = {
     "strobe_min": strobe_min,
     "strobe_below": strobe_below,
     "reset_mid": reset_mid,
+    "reset_stop": reset_stop,
     "backpressure": backpressure,
     "resteer": resteer,
     "cancel": cancel,

@@ -19,7 +19,7 @@ PERIOD_NS=7.2338
 # runs named on the command line, else all
 RUNS=("$@")
 if [ ${#RUNS[@]} -eq 0 ]; then
-  RUNS=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_mid:test_mode)
+  RUNS=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_mid:test_mode reset_stop:test_mode)
 fi
 
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
