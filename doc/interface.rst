@@ -289,6 +289,14 @@ Where requests meet
    * - Table access in the first cycles after reset
      - Accepted into the queue and sent after the SRAM clears, so it takes
        effect and is not erased by the clear.
+   * - Table write acknowledged in the last cycles before a reset
+     - Lost if it has not reached its partition when the reset asserts, since
+       the reset clears the queue and the bus stations. Write again after the
+       reset.
+   * - Reset in test mode with the clock stopped
+     - Clears every register at once through the test bypass. The design
+       starts from its reset state at the first clock edge after ``rst_n``
+       rises.
    * - Lobe delay write while an apply of that lobe is pending
      - Waits until the apply has been broadcast. Writes to other lobes and
        tables behind it wait too, since the queue keeps order.
