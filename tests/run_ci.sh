@@ -55,6 +55,16 @@ step top_synth make synth LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THRE
 step top_early signoff_step "$OUT/top_early.verdict" run signoff/rossano_bf.toml \
   --early $BUILD_ROOT/rossano_bf/synth.v -j "$THREADS" --out "$OUT/signoff_top_early"
 
+# Top flow to its merged GDS, and the checks of the final layouts that the sign-off command does not make
+step top_flow make gds hold-buffers check-final LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step partition_final make hold-buffers check-final LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step final_selftest make check-selftest-final LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step flat_timing make flat-timing flat-timing-selftest LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step partition_netlist make netlist-checks LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step top_netlist make netlist-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step bus_tracks make bus-tracks bus-tracks-selftest LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step handoff make handoff handoff-selftest LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+
 echo
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
