@@ -62,7 +62,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -204,6 +204,11 @@ pictures: $(GROUTE).odb
 	$(call run_stage,picture_congestion,$(PYTHON) scripts/layout_picture.py congestion --def $(PLACE).def \
 	  --gcells $(REPORTS)/groute_gcells.csv --table $(REPORTS)/groute_congestion.txt \
 	  --lef $(STDCELL_LEF) $(MACRO_LEFS) --out $(IMAGES)/$(LEVEL)_congestion.png --run "$(RUN_ID)")
+
+# Picture of the final GDS, every level of the hierarchy drawn
+picture-final: $(FINAL).gds
+	$(call run_stage,picture_final,$(PYTHON) scripts/gds_picture.py --gds $(FINAL).gds \
+	  --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(IMAGES)/$(LEVEL)_final.png)
 
 # Equivalence of the placed netlist with the RTL in the functional mode (scan enable held at 0)
 equivalence: $(PLACE).odb
