@@ -152,6 +152,16 @@ DRC the detailed router's count.
      - 628,312
      - 35,268
 
+   * - ``top-h1``
+     - GDS, sign-off OPEN
+     - -0.003
+     - -0.003
+     - +0.09
+     - 1 track (Metal2, steering logic)
+     - 0
+     - 628,312
+     - 35,268
+
 ``top-place`` held the broadcast launch registers in a band on the strip's
 centre line. ``top-lane`` dropped that band, kept a lane free of cells along
 the strip's west edge and padded the station flops. ``top-r1`` added the top's
@@ -160,4 +170,8 @@ views. ``top-final`` is the same flow with the strip's small clock gates moved
 onto its registers' tree, each SRAM's registers beside its pins and each row's
 stations in front of its bus pins, on the partition's smaller outline of
 1,650 x 1,185 um. Sign-off passed 26 of its checks, with setup +0.61 ns and
-hold +0.11 ns; its misses stand in ``signoff/pending``.
+hold +0.11 ns; its misses stand in ``signoff/pending``. ``top-h1`` is the same
+flow run again from the committed files into an empty folder, with an
+identical layout, timed flat across both levels and signed off whole on the
+partition's final run: every check passed but the mutants, which stay open at
+25 of 30.

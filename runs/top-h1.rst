@@ -119,3 +119,35 @@ no longer count at the top. Power now counts each partition with the 31.45 mW
 of its own run, where it counted none before, so the recorded figure moved
 from 39.5 mW to 165.3 mW with the same layout. It was recorded again with
 ``--only power,record --record``. The mutants stay open at 24 of 30.
+
+A second whole run, on commit 0150da8 with the ``reset_stop`` bench run and
+the pending rows above removed, took 19 minutes at 8 jobs:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 395 s
+   PASS  drc          3 of 3 items passed, 770 s
+   PASS  lvs          12 of 12 items passed, 793 s
+   OPEN  mutants      1 of 2 items passed, 1145 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN rossano_bf (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+The ``reset_stop`` run stops the clock a few cycles after a lobe delay write,
+pulses ``rst_n`` in test mode and restarts, as a tester does. It caught the
+mutant that leaves the partition's broadcast beat register unreset, which
+replays the stopped write after the restart. Its stop cycles were chosen from
+the RTL's timing of that write, and its expected outputs come from the model.
+The other five survivors are listed with their reasons in
+``signoff/pending``. The control-logic draw caught 17 of 20 (bar 14).
+
+Hold buffers
+------------
+
+The partials of the north row take 163 hold buffers and those of the south
+row 50, as in ``top-final``. Flat timing at the fast corner clocks the north
+alignment station's flops 12 ps later than the south one's (1.538 against
+1.526 ns mean), which puts more of the north row's paths under the 0.1 ns
+margin of hold repair. This was read from the clock arrivals and not tested
+further.
