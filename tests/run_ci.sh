@@ -50,7 +50,7 @@ step check_selftest make check-selftest LEVEL=beam_partition BUILD_ROOT=$BUILD_R
 step partition_flow make ci-flow LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 
 # Top constraints on its synthesized netlist, with the partition's views
-step partition_views make views LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step partition_views make gds views LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 step top_synth make synth LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 step top_early signoff_step "$OUT/top_early.verdict" run signoff/rossano_bf.toml \
   --early $BUILD_ROOT/rossano_bf/synth.v -j "$THREADS" --out "$OUT/signoff_top_early"
