@@ -42,15 +42,16 @@ First review
      - Serious
      - SRAMs stacked against the north edge, broadcasts launched at the centre
        line, all buses meet the strip beside the horizontal channel.
-     - First placed and globally routed top with its congestion map, and the
-       bus plan's bits-against-tracks table.
+     - First placed and globally routed top with its congestion map
+       (``top-place``), and the bus plan's bits-against-tracks table on the
+       routed top (``top-h1``).
    * - R4
      - The SRAM clock-to-output (5.22 ns at the slow corner) leaves about
        1.3 ns of the period.
      - Moderate
      - Every SRAM output goes straight into a register beside the pins.
-     - Placed timing at the slow corner, worst SRAM read path in the run
-       record.
+     - Placed timing at the slow corner, and flat timing of the final pair,
+       with the worst SRAM read path in the run record (``top-h1``).
    * - R5
      - A 34-bit beam squared overflows the 32-bit power word.
      - Moderate
@@ -100,7 +101,8 @@ First review
      - Minor
      - The hold-critical segments are named: eastern partitions to the strip
        stations and back.
-     - First routed top, flat hold at the fast corner per segment.
+     - First routed top, flat hold at the fast corner and hold buffers per
+       segment in the bus plan (``top-h1``).
 
 Follow-up review
 ----------------
