@@ -22,8 +22,8 @@ if [ ${#RUNS[@]} -eq 0 ]; then
   RUNS=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_mid:test_mode reset_stop:test_mode)
 fi
 
-SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # take the RTL and bench file lists from the design description
 mapfile -t SOURCES < <(python3 -c '

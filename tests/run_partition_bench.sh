@@ -19,8 +19,8 @@ build=${BUILD:-build/tb_part/lanes$lanes}
 runs=(workload strobe_min tables reset_mid pass grid_half overrun full_scale)
 [ $# -gt 0 ] && runs=("$@")
 period_ns=7.2338
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # take the partition sources from its design description
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/beam_partition.json"))["files"]))')

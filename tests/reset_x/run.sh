@@ -28,8 +28,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
 # List the design, the kit's models and the bench
