@@ -151,3 +151,11 @@ alignment station's flops 12 ps later than the south one's (1.538 against
 1.526 ns mean), which puts more of the north row's paths under the 0.1 ns
 margin of hold repair. This was read from the clock arrivals and not tested
 further.
+
+CI
+--
+
+CI on commit 74e9dcc, from a clean clone with an empty ``HOME``, passed 17 of
+17 steps in 26 minutes. It built both levels from the RTL into an empty
+``build/``, and their final DEFs equal those of ``l3-aim`` and ``top-h1``
+byte for byte, so its flat timing summary equals the one above.
