@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift", "capture"]
 period_ns = 20.0               # scan at 50 MHz
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 1,650 x 1,185 um, the die that 52% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 1955251

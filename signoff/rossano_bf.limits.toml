@@ -59,3 +59,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_sample_cycles"   # FIGURE sample_cycles from the sustained workload
 max = 2880
+
+# Outline at RTL freeze: 4,080 x 2,450.7 um, four partitions at 52% utilization, 40 um channels and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 9998857
