@@ -17,13 +17,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Port drivers and loads
-# Set timing_view to 1 before reading this file to write the partition's timing views. The clock
-# port's driver would otherwise enter every arc of them, and the top drives that pin from its own tree.
+# Port loads and input transitions
+# Each group takes the worst of its four positions in the top's nominal extraction, with 25% for the
+# slow corner's wires, rounded up. The clock pin's transition stays out of the timing views, which take it
+# from the top's tree.
+set_load 0.115 [get_ports {partial_out[*]}]
+set_load 0.205 [get_ports {partial_pass_out[*]}]
+set_load 0.035 [get_ports {broadcast_pass_out[*]}]
+set_load 0.035 [get_ports {scan_out[*]}]
+set_input_transition 0.55 [get_ports {broadcast_in[*]}]
+set_input_transition 0.55 [get_ports {broadcast_pass_in[*]}]
+set_input_transition 0.15 [get_ports {partial_pass_in[*]}]
+set_input_transition 0.25 [get_ports rst_n]
+set_input_transition 0.10 [get_ports scan_en]
+set_input_transition 0.05 [get_ports test_mode]
+set_input_transition 0.25 [get_ports {scan_in[*]}]
 if {![info exists timing_view] || !$timing_view} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_input_transition 0.20 [get_ports clk]
 }
-set_load 0.010 [all_outputs]
 
 # SRAM read data
 # The SRAM views that sign-off reads limit A_DOUT to 6.4e-14 pF, which no cell meets. The kit's datasheet

@@ -75,6 +75,8 @@ export SCAN_BAND := 30
 export SYNCHRONIZER_FIRST_STAGES :=
 
 # Placement
+# Port buffers stand beside their pins, so that the top sees one buffer at each pin
+export PORT_BUFFERS_AT_PINS := 1
 export PLACE_DENSITY := 0.55
 
 # Clock tree

@@ -16,6 +16,37 @@ buffer_ports -inputs -outputs
 
 # Place for timing with the chains in
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Move each port's buffer beside its pin
+# The placer pulls a port buffer to its logic, so the pin drove or took a long wire that the other
+# level sees as load. Beside the pin, the long wire is this level's own and repair buffers it.
+if {$::env(PORT_BUFFERS_AT_PINS)} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match *buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "place: $moved port buffers moved beside their pins"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

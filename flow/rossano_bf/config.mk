@@ -93,6 +93,8 @@ export SCAN_BAND := 30
 export SYNCHRONIZER_FIRST_STAGES := u_reset_sync.stage1*
 
 # Placement
+# The top's port buffers stay where the placer puts them, by their logic
+export PORT_BUFFERS_AT_PINS := 0
 export PLACE_DENSITY := 0.55
 # The PDM input register stands at the north edge, in the free column beside the coefficient SRAM.
 # The broadcast launch registers are left to the placer. Held in a band on the centre line, they
