@@ -137,6 +137,10 @@ export CLOCK_SLEW_AIM := 0.15
 # The SRAMs' clock leads their registers' by this much, since the read path holds only about 1.3 ns
 # beside the SRAMs' clock-to-output. Their inputs have ns to spare, and gain hold from it.
 export SRAM_CLOCK_LEAD := 0.5
+# Registers of the bus stations, on a branch of their own. They capture the partials from the partitions,
+# whose hold closes last, so their clock may lead the partitions' registers by this much, in ns.
+export STATION_CELLS := u_partial_align* u_partial_strip*
+export STATION_CLOCK_LEAD := 0.15
 # The library's fanout limit of 8 holds on clock nets too, so no cluster takes more sinks.
 export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 400

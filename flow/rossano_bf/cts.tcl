@@ -104,6 +104,17 @@ foreach iterm $sinks {
 # leaf of the registers' tree, and gets a buffer of its own only where its registers' edges need one.
 set registers_net [clock_cell clock_strip_registers $::env(TRUNK_BUFFER) $strip_root_x $channel_y $strip_net]
 set memories_net [clock_cell clock_strip_memories $::env(TRUNK_BUFFER) $strip_root_x $channel_y $strip_net]
+set stations_net [clock_cell clock_strip_stations $::env(TRUNK_BUFFER) $strip_root_x $channel_y $strip_net]
+# Bus stations get a branch of their own, so that the stations of the north and south rows share one
+# short tree at the channel and meet the partitions' registers at one arrival.
+proc bus_station {name} {
+  foreach pattern $::env(STATION_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set gates {}
 set small_gates {}
 foreach iterm $sinks {
@@ -117,12 +128,14 @@ foreach iterm $sinks {
     lappend small_gates $inst
   } elseif {[[$inst getMaster] isBlock] && $master ne $::env(PARTITION_MASTER)} {
     $iterm connect $memories_net
+  } elseif {[bus_station [$inst getName]]} {
+    $iterm connect $stations_net
   } elseif {$master ne $::env(PARTITION_MASTER)} {
     $iterm connect $registers_net
   }
 }
-puts "clock tree: [llength $taps] partition taps, [llength $gates] large clock gates, [expr {[$memories_net getITermCount] - 1}] SRAMs\
-  and [expr {[$registers_net getITermCount] - 1}] registers and small gates in the strip"
+puts "clock tree: [llength $taps] partition taps, [llength $gates] large clock gates, [expr {[$memories_net getITermCount] - 1}] SRAMs,\
+  [expr {[$stations_net getITermCount] - 1}] bus station registers and [expr {[$registers_net getITermCount] - 1}] registers and small gates in the strip"
 
 # Legalize the trunk and taps, and keep them where they stand
 detailed_placement
@@ -135,7 +148,7 @@ foreach inst [$block getInsts] {
 # Build the trees: the large gates' feed, the strip's registers and each large gate's registers
 set gated [lmap inst $gates { [$inst findITerm GCLK] getNet }]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat [list $strip_net $registers_net $memories_net] $gated] \
+clock_tree_synthesis -clk_nets [concat [list $strip_net $registers_net $memories_net $stations_net] $gated] \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
@@ -197,13 +210,15 @@ foreach inst $partitions {
 }
 foreach {branch root net} [concat [list registers [get_pins clock_strip_registers/A] $registers_net] \
     [list memories [get_pins clock_strip_memories/A] $memories_net] \
+    [list stations [get_pins clock_strip_stations/A] $stations_net] \
     {*}[lmap inst $gates { list [$inst getName] [get_pins [$inst getName]/CLK] [[$inst findITerm GCLK] getNet] }]] {
   set arrivals [lmap pin [clock_leaves $net] { clock_arrival $pin $scene }]
   dict set roots $branch $root
   dict set means $branch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set target [tcl::mathfunc::max {*}[dict values [dict remove $means memories]]]
-set targets [dict map {branch mean} $means { expr {$branch eq "memories" ? $target - $::env(SRAM_CLOCK_LEAD) : $target} }]
+set target [tcl::mathfunc::max {*}[dict values [dict remove $means memories stations]]]
+set leads [dict create memories $::env(SRAM_CLOCK_LEAD) stations $::env(STATION_CLOCK_LEAD)]
+set targets [dict map {branch mean} $means { expr {$target - ([dict exists $leads $branch] ? [dict get $leads $branch] : 0.0)} }]
 dict for {branch mean} $means {
   puts [format "clock tree: %s at %.3f ns mean, %.3f ns before its aim" $branch $mean [expr {[dict get $targets $branch] - $mean}]]
 }
@@ -225,7 +240,7 @@ proc delay_branch {root count} {
   }
   return $added
 }
-set earliest [lindex [lsort -real -stride 2 -index 1 [dict remove $means memories]] 0]
+set earliest [lindex [lsort -real -stride 2 -index 1 [dict remove $means memories stations]] 0]
 set before [clock_arrival [dict get $roots $earliest] $scene]
 set trial [delay_branch [dict get $roots $earliest] 1]
 estimate_parasitics -placement
