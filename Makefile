@@ -62,7 +62,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff level-signoff reset-x pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -190,10 +190,20 @@ clock-flat: $(FINAL).odb
 check-final: $(FINAL).odb
 	$(call run_stage,check_final,$(PYTHON) $(FLOORPLAN_CHECK) --def $(FINAL).def --stage final)
 
-# Whole sign-off run of the final layout
-signoff: $(FINAL).gds views hold-buffers check-final
-	@test -f signoff/$(LEVEL).toml || { echo "signoff: signoff/$(LEVEL).toml is missing"; exit 1; }
-	$(call run_stage,signoff,signoff run signoff/$(LEVEL).toml -D build=$(OUT) -j $(THREADS) --out $(BUILD_ROOT)/signoff/$(LEVEL))
+# Whole sign-off run of one level's final layout, which passes only on SIGNOFF PASS
+SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
+level-signoff: $(FINAL).gds hold-buffers check-final
+	@test -f signoff/$(LEVEL).toml || { echo "level-signoff: signoff/$(LEVEL).toml is missing"; exit 1; }
+	$(call run_stage,signoff,signoff run signoff/$(LEVEL).toml -D build=$(OUT) -j $(THREADS) --out $(SIGNOFF_RUN))
+	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "level-signoff: $(LEVEL) is not signed off: $$(grep '^SIGNOFF' $(LOGS)/signoff.log)"; exit 1; }
+
+# Every level from a clean checkout to GDS, its sign-off run and the project's own checks, with a summary
+signoff:
+	$(PYTHON) scripts/signoff_all.py --build $(BUILD_ROOT) --threads $(THREADS) --summary $(BUILD_ROOT)/signoff/summary.txt
+
+# Four-state simulation of reset from an unknown and from random start states, on the RTL
+reset-x:
+	$(call run_stage,reset_x,tests/reset_x/run.sh --build $(OUT)/reset_x)
 
 # Pictures of the placed design and of its congestion at global route
 IMAGES ?= doc/images
@@ -236,8 +246,16 @@ $(ABSTRACT).lef: $(STAMPS)/abstract.sha
 	$(call run_stage,abstract,STAGE_IN=$(PLACE).odb STAGE_OUT=$(ABSTRACT) $(PNR) flow/common/abstract.tcl)
 
 # Views of the final partition for the top: its abstract and one timing view per corner, each in a session of its own
+# Each corner's view is timed on that corner's extraction from the level's sign-off run: max RC at the slow corner,
+# min RC at the fast one. VIEW_PARASITICS=flow takes the flow's nominal extraction at every corner instead, for
+# CI, which runs no sign-off of the layout.
 VIEWS := $(OUT)/views
 VIEW_CORNERS := slow typ fast
+VIEW_PARASITICS ?= signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+view_spef = $(if $(filter flow,$(VIEW_PARASITICS)),$(FINAL).spef,$(SIGNOFF_RUN)/parasitics/$(SIGNOFF_CORNER_$(1)).spef)
 views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 
 $(VIEWS)/$(LEVEL).lef: $(FINAL).odb flow/common/abstract.tcl
@@ -245,10 +263,22 @@ $(VIEWS)/$(LEVEL).lef: $(FINAL).odb flow/common/abstract.tcl
 	rm -f $@
 	$(call run_stage,view_abstract,STAGE_IN=$(FINAL).odb STAGE_OUT=$(VIEWS)/$(LEVEL) $(PNR) flow/common/abstract.tcl)
 
-$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb flow/common/timing_view.tcl $(SDC)
-	mkdir -p $(VIEWS)
-	rm -f $@
-	$(call run_stage,view_$*,STAGE_IN=$(FINAL).odb VIEW_SPEF=$(FINAL).spef CORNER=$* VIEW=$@ $(PNR) flow/common/timing_view.tcl)
+# Check that the sign-off run's layout is the final one before taking its extraction
+define view_rule
+$$(STAMPS)/view_$(1).sha: FORCE | $$(FINAL).odb
+	@test -f $$(call view_spef,$(1)) || { echo "views: $$(call view_spef,$(1)) is missing; run make level-signoff LEVEL=$$(LEVEL) first"; exit 1; }
+	@test "$$(VIEW_PARASITICS)" = flow || cmp -s $$(SIGNOFF_RUN)/layout/final.def $$(FINAL).def || \
+	  { echo "views: $$(SIGNOFF_RUN) signed off another layout than $$(FINAL).def"; exit 1; }
+	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC) flow/common/timing_view.tcl \
+	  $$(LAYOUT_SCRIPTS) --values "$$(TOOL_VERSIONS)" $$(VIEW_PARASITICS)
+
+$$(VIEWS)/$$(LEVEL)_$(1).lib: $$(STAMPS)/view_$(1).sha
+	mkdir -p $$(VIEWS)
+	rm -f $$@
+	$$(call run_stage,view_$(1),STAGE_IN=$$(FINAL).odb VIEW_SPEF=$$(call view_spef,$(1)) CORNER=$(1) VIEW=$$@ \
+	  $$(PNR) flow/common/timing_view.tcl)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE).odb
@@ -285,4 +315,4 @@ clean-level:
 	rm -rf $(OUT)
 
 # Checks and views of the final layouts, each in a make include of its own
--include flow/flat.mk flow/netlist_checks.mk flow/handoff.mk
+-include flow/flat.mk flow/netlist_checks.mk flow/handoff.mk flow/boundary.mk flow/cells.mk
