@@ -50,20 +50,17 @@ step check_selftest make check-selftest LEVEL=beam_partition BUILD_ROOT=$BUILD_R
 step partition_flow make ci-flow LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 
 # Top constraints on its synthesized netlist, with the partition's views
-step partition_views make gds views LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+# CI runs no sign-off of the partition's layout, so its views take the flow's nominal extraction here.
+# make signoff, outside CI, times them on the sign-off run's extraction of each corner.
+step partition_views make gds views LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS" VIEW_PARASITICS=flow
 step top_synth make synth LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 step top_early signoff_step "$OUT/top_early.verdict" run signoff/rossano_bf.toml \
   --early $BUILD_ROOT/rossano_bf/synth.v -j "$THREADS" --out "$OUT/signoff_top_early"
 
-# Top flow to its merged GDS, and the checks of the final layouts that the sign-off command does not make
-step top_flow make gds hold-buffers check-final LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
-step partition_final make hold-buffers check-final LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
-step final_selftest make check-selftest-final LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
-step flat_timing make flat-timing flat-timing-selftest LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+# The partition's final layout, its checks and its chains
+# The top's flow to GDS and the checks of both final layouts run in make signoff.
+step partition_final make hold-buffers check-final check-selftest-final LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 step partition_netlist make netlist-checks LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
-step top_netlist make netlist-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
-step bus_tracks make bus-tracks bus-tracks-selftest LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
-step handoff make handoff handoff-selftest LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 
 echo
 if [ $failed -gt 0 ]; then
