@@ -62,7 +62,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff level-signoff reset-x pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
+.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff level-signoff reset-x inside-checks pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -204,6 +204,10 @@ signoff:
 # Four-state simulation of reset from an unknown and from random start states, on the RTL
 reset-x:
 	$(call run_stage,reset_x,tests/reset_x/run.sh --build $(OUT)/reset_x)
+
+# Top testbench runs that look inside the design: activity against the plan, and the drop counters preset
+inside-checks:
+	$(call run_stage,inside_checks,BUILD=$(OUT)/tb_inside tb/inside_checks.sh)
 
 # Pictures of the placed design and of its congestion at global route
 IMAGES ?= doc/images

@@ -61,12 +61,12 @@
       "+test=workload",
       "+test=strobe_min",
       "+test=strobe_below",
-      "+test=reset_mid",
+      "+test=reset_mid +strobe_after_reset",
       "+test=backpressure",
       "+test=resteer",
       "+test=cancel",
       "+test=srp",
-      "+test=tables",
+      "+test=tables +first_reset=4 +verilator+rand+reset+2",
       "+test=rounding",
       "+test=reset_mid +test_mode",
       "+test=reset_stop +test_mode"

@@ -311,6 +311,89 @@ Where requests meet
      - Returns the last completed frame. The read waits for a free SRAM
        cycle, at most a few cycles.
 
+Reset
+-----
+
+``rst_n`` is the block's only reset and ``clk`` its only clock. Hold
+``rst_n`` low over at least 4 rising edges of ``clk``. While it is low,
+``reg_ack`` and ``lobe_valid`` are low and no port accepts a transfer.
+
+With ``test_mode`` low the reset passes through a two-flop synchronizer, so
+the logic behind the ports leaves reset on the second rising edge after
+``rst_n`` rises. Counting the first cycle with ``rst_n`` high as cycle 0, you
+see this at the ports:
+
+* a PDM strobe in cycle 0 or 1 is ignored, and the first strobe counted is
+  one in cycle 2 or later,
+* a register request presented in cycle 0 or earlier is held and
+  acknowledged in cycle 3 at the earliest,
+* ``lobe_valid`` stays low until the first lobe set of an accepted sample.
+
+With ``test_mode`` high the port drives every reset directly. The logic
+leaves reset at the first rising edge after ``rst_n`` rises, so a strobe in
+cycle 0 is counted and a request presented in cycle 0 is acknowledged in
+cycle 1. A reset in test mode may also be applied with the clock stopped.
+
+The top testbench covers the reset cases below. A run is named by its
+plusargs in the design description. Random start means that every flop and
+SRAM bit of the simulation starts at a random value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - Reset in mid-traffic, during a scan and during a table reload
+     - ``test=reset_mid,strobe_after_reset`` (two resets of 4 cycles)
+   * - The same with ``test_mode`` high
+     - ``test=reset_mid,test_mode``
+   * - Reset with the clock stopped, ``test_mode`` high, 4 to 10 cycles
+       after a lobe delay write is requested
+     - ``test=reset_stop,test_mode`` (seven resets)
+   * - Register access in the first cycle after reset
+     - Every run, whose first access is presented in cycle 0 after the
+       first reset, and ``test=reset_mid,strobe_after_reset`` after its two
+       later resets (the last access presented two cycles before the end and
+       held). With ``test_mode`` high, ``test=reset_mid,test_mode`` and
+       ``test=reset_stop,test_mode``
+   * - PDM strobe in the first cycle after reset
+     - ``test=reset_mid,strobe_after_reset``, after each of its three resets
+       (the strobe must be ignored)
+   * - ``lobe_ready`` high in the first cycle after reset
+     - Every run except ``test=strobe_min`` and ``test=resteer``, which
+       drive ``lobe_ready`` at random
+   * - Reset of exactly 4 cycles from a random start, and the reset value of
+       every register
+     - ``test=tables,first_reset=4,verilator+rand+reset+2``
+   * - Reset of exactly 4 cycles from an unknown start and from three random
+       starts, with no control output unknown after it
+     - The four-state reset run (``make reset-x``, ``tests/reset_x``), on the
+       RTL
+   * - Each reset alone, and resets together
+     - None needed: ``rst_n`` is the only reset
+   * - Reset in each cycle of a transfer between clocks
+     - None needed: the block has one clock domain and no transfer between
+       clocks
+
+Every run in the table but the four-state reset run is a run of the sign-off
+testbench. No run drives a
+strobe in the first cycle after a reset in test mode, because the design
+counts it there and the cases of the reference model have no strobe so close
+to a reset. From a random start, outputs are judged from the second edge of
+the first reset, because a flop whose reset input is already low at the
+start sees no edge of it in simulation and is cleared by the first clock
+edge.
+
+The drop counters saturate only after 65,535 dropped groups, far beyond the
+length of a testbench run. The inside checks (``tb/inside_checks.sh``)
+therefore preset them: run ``backpressure`` with ``+drop_preset=PPPPSSSS``
+(hexadecimal) writes PPPP into the peak pair counter and SSSS into the lobe
+set counter in cycle 100, before the first drop, and expects ``DROP_COUNT``
+to read the case's counts plus the preset, each half saturating at 0xFFFF.
+The presets 0xFFFF and 0xFFF5 (pairs, sets) and 0xFFFE and 0xFFFD are run.
+The preset is a deposit into the RTL's counter registers, so it is made on
+the RTL only and is not part of the sign-off testbench.
+
 Partition ports
 ---------------
 

@@ -512,6 +512,19 @@ pins. Flat timing of the final pair (run ``top-h1``) gives the worst SRAM read
 path as the direction grid's, at +0.566 ns at the slow corner, which is also
 the design's worst setup path.
 
+The partial stations (the alignment stations and the strip stations of the
+partials) hang on a clock branch of their own, balanced to lead the
+partitions' registers by 0.15 ns (``STATION_CLOCK_LEAD``), in steps of one
+balance buffer. A partial leaves its partition register and reaches the
+station a little before the station's clock, so on the strip's common
+register tree the hold margin of these segments rode on where each station
+fell in that tree. The north stations were clocked about 40 ps after the
+south ones there, and took three times their hold buffers. On their own
+branch both rows see the same arrival, and the lead gives the segments hold
+margin out of the 4 ns of setup slack that they have. The broadcast stations
+stay on the register tree, since their hold into the partitions runs the
+other way.
+
 Clocks, test and power
 ----------------------
 
@@ -546,3 +559,102 @@ because the kit's clock-to-output of 5.22 ns at the slow corner leaves about
 The clock enters at the south-west corner. Insertion delay is at most 5.1 ns
 and skew at most 0.6 ns, counted flat across both levels. The static IR drop
 limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top.
+
+SRAM selects and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan decides most of the design's activity. At 3 lanes each lane works
+through 184 microphone slots (23 rounds of 8), one every 8 cycles, and its
+timeline runs one cycle behind the lane before it. In every slot a lane reads
+three sample words (at phases 5, 7 and 1 of the next slot) and two coefficient
+words (at phases 7 and 3 of the next slot). A lane whose beam is a direction
+also reads two direction grid words, at phase 0 of slots 0 and 4 of the round,
+one for microphones 0 to 3 and one for microphones 4 to 7. Outside these
+phases the sequencer leaves the select low, so in the idle window after the
+scan no partition SRAM is selected except to write the new samples and to
+serve table accesses from the register port.
+
+The table gives the selects of one sample period, counted from one sample
+strobe at the PDM port to the next. It leaves out the SRAM clear after reset
+(256 cycles in which every SRAM is written in each cycle), table accesses
+(one select for each 32-bit half moved) and power map reads from the register
+port (one select each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instances
+     - Selected for
+     - Selects per sample period
+   * - Sample bank A (256x64)
+     - 1 in each partition
+     - 3 reads per slot by lanes 0 and 1, 8 sample writes after the scan
+     - 1,112
+   * - Sample bank B (256x64)
+     - 1 in each partition
+     - 3 reads per slot by lane 2, 8 sample writes after the scan
+     - 560
+   * - Coefficient table (64x64)
+     - 1 in each partition
+     - 2 reads per slot by every lane
+     - 1,104
+   * - Direction grid (256x64)
+     - 1 in each partition
+     - 2 reads for each of the 64 direction beams
+     - 128
+   * - Power map (256x32)
+     - 1 in the top
+     - a read and a write for each direction beam
+     - 128
+   * - Canceller coefficients (256x48)
+     - 1 in the top
+     - 48 reads per lobe in the filter pass, and 48 reads and 48 writes in
+       the update pass of a lobe that adapts
+     - 192, and 96 more for each adapting lobe
+   * - Canceller histories (256x32)
+     - 1 in the top
+     - 3 writes and 48 reads per lobe in the filter pass, and 48 reads in
+       the update pass of a lobe that adapts
+     - 204, and 48 more for each adapting lobe
+
+Two kinds of clock gate stop the clock where no work is done. Each lane's
+gate takes the sequencer's lane clock enable, a register copy of its busy
+flag. The flag rises with the sample start and falls once the last slot's
+taps are done and the lane results have drained, so the lane clocks run for
+the 185 slots that the timeline steps through, 3 cycles into the next, the
+9 cycles of the drain and one cycle of the register: 1,493 cycles. The
+canceller's gate is open while its state machine is away from idle. A lobe
+takes 114 cycles (3 history writes, the 96 steps of the filter pass and 15
+cycles until the result returns), and a lobe that adapts takes 113 more (the
+96 steps of the update pass and 17 cycles until its last write). While reset
+is asserted the lane gates are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instances
+     - Enabled while
+     - Clock cycles per sample period
+   * - Lane clock
+     - 3 in each partition
+     - the scan runs, and 21 cycles of start and drain
+     - 1,493, which is 52% of the nominal 2,880 and 93% of the shortest
+       1,600
+   * - Canceller datapath
+     - 1 in the top
+     - a lobe is filtered or updated
+     - 456 with every lobe frozen, 908 with all four adapting
+
+The figures come from the inside checks (``tb/inside_checks.sh``), which add
+a monitor to the top testbench at every clock gate cell and SRAM macro. In
+every sample period without a reset or a table access, and at least the
+shortest sample period long, the monitor counts each instance's gated clock
+edges and selects and fails the run on any count that differs from the
+tables. The canceller counts must also agree on the number of adapting lobes.
+Run ``workload`` checked 58 such periods at the nominal 2,880 cycles, and runs
+``backpressure`` and ``strobe_min`` 10 and 5 periods at the shortest 1,600.
+The monitor reaches inside the design, which the sign-off testbench may not,
+so these runs are made on the RTL by ``tb/inside_checks.sh`` and are not part
+of the sign-off bench, its netlist runs or its mutant count.

@@ -25,7 +25,10 @@ def steps():
         ("flat timing", TOP, ["flat-timing", "flat-timing-selftest", "flat-buses"], ["top sign-off"]),
         ("top scan shift and bus latency", TOP, ["netlist-checks"], ["top flow"]),
         ("reset from unknown state", TOP, ["reset-x"], []),
+        ("activity and drop counters", TOP, ["inside-checks"], []),
+        ("partition boundary conditions", TOP, ["boundary"], ["top sign-off"]),
         ("bus tracks and buffers", TOP, ["bus-tracks", "bus-tracks-selftest"], ["top flow"]),
+        ("placed cells by cause", TOP, ["cell-causes", "cell-causes-selftest"], ["top flow"]),
     ]
 
 

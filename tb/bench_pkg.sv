@@ -19,6 +19,10 @@ package bench_pkg;
   localparam int WORD_MARKER = 29;
   localparam int WORD_END = 31;
 
+  // drop counter preset: the register that shows it and the cycle of the deposit
+  localparam logic [15:0] DROP_COUNT_ADDRESS = 16'h0004;
+  localparam int DROP_PRESET_CYCLE = 100;
+
   // strobe list end
   localparam logic [31:0] NO_CYCLE = 32'h7fff_ffff;
 

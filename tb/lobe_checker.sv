@@ -8,6 +8,7 @@ module lobe_checker
   input  logic        clk,
   input  logic        rst_n,
   input  int          cycle,
+  input  int          judged_from,
   input  logic        lobe_valid,
   input  logic        lobe_ready,
   input  logic [23:0] lobe_data,
@@ -116,7 +117,7 @@ module lobe_checker
       end
       in_reset = (cycle >= 0);
       held = 1'b0;
-      if (lobe_valid !== 1'b0 && cycle >= -12) begin
+      if (lobe_valid !== 1'b0 && cycle >= judged_from) begin
         report("lobe_valid high during reset");
       end
     end else begin

@@ -9,6 +9,7 @@ module register_driver
   input  logic        clk,
   input  logic        rst_n,
   input  int          cycle,
+  input  int          judged_from,
   output logic        reg_req,
   output logic        reg_write,
   output logic [15:0] reg_addr,
@@ -30,6 +31,7 @@ module register_driver
   logic        timed_out;
   logic        trace;
   logic        reset_seen;
+  logic [31:0] drop_preset;
 
   // load the operation list
   initial begin
@@ -45,6 +47,9 @@ module register_driver
     in_reset = 1'b0;
     timed_out = 1'b0;
     trace = $test$plusargs("trace_registers");
+    if (!$value$plusargs("drop_preset=%h", drop_preset)) begin
+      drop_preset = '0;
+    end
     reset_seen = 1'b0;
     errors = 0;
     completed = 0;
@@ -144,9 +149,19 @@ module register_driver
     reg_wdata <= '0;
   endtask
 
+  // Add a drop counter preset to the case's count, saturating each half.
+  function automatic logic [31:0] with_preset(logic [31:0] counts);
+    logic [16:0] sets;
+    logic [16:0] pairs;
+    sets = {1'b0, counts[15:0]} + {1'b0, drop_preset[15:0]};
+    pairs = {1'b0, counts[31:16]} + {1'b0, drop_preset[31:16]};
+    return {pairs[16] ? 16'hFFFF : pairs[15:0], sets[16] ? 16'hFFFF : sets[15:0]};
+  endfunction
+
   // Check a finished access.
   task automatic complete();
-    int latency;
+    int          latency;
+    logic [31:0] expected;
     latency = cycle - presented;
     if (trace) begin
       $display("cycle %0d register op %0d: %s 0x%04h data 0x%08h after %0d cycles", cycle, index,
@@ -160,9 +175,13 @@ module register_driver
       report($sformatf("plain register 0x%04h answered after %0d cycles, expected 1",
                        ops[index][47:32], latency));
     end
-    if (code(index) == OP_READ && ((reg_rdata ^ ops[index][31:0]) & mask) != 0) begin
+    expected = ops[index][31:0];
+    if (ops[index][47:32] == DROP_COUNT_ADDRESS && presented > DROP_PRESET_CYCLE) begin
+      expected = with_preset(expected);
+    end
+    if (code(index) == OP_READ && ((reg_rdata ^ expected) & mask) != 0) begin
       report($sformatf("read 0x%04h: expected 0x%08h got 0x%08h (mask 0x%08h)",
-                       ops[index][47:32], ops[index][31:0], reg_rdata, mask));
+                       ops[index][47:32], expected, reg_rdata, mask));
     end
     mask = '1;
     active = 1'b0;
@@ -186,7 +205,7 @@ module register_driver
         enter_reset();
       end
       in_reset = (cycle >= 0);
-      if (reg_ack !== 1'b0 && cycle >= -12) begin
+      if (reg_ack !== 1'b0 && cycle >= judged_from) begin
         report("reg_ack high during reset");
       end
       if (!active) begin

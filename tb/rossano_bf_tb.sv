@@ -46,6 +46,9 @@ module rossano_bf_tb;
   logic                   test_mode;
 
   int          cycle;
+  int          first_reset_cycles;
+  logic        strobe_after_reset;
+  int          ignored_strobes;
   real         period_ns;
   logic [31:0] setup [SETUP_WORDS];
   logic [63:0] strobes [MAX_STROBES];
@@ -89,24 +92,26 @@ module rossano_bf_tb;
   );
 
   register_driver u_registers (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .cycle     (cycle),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .finished  (registers_finished),
-    .errors    (register_errors),
-    .completed (register_completed)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .judged_from (-first_reset_cycles + 1),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .finished    (registers_finished),
+    .errors      (register_errors),
+    .completed   (register_completed)
   );
 
   lobe_checker u_lobes (
     .clk             (clk),
     .rst_n           (rst_n),
     .cycle           (cycle),
+    .judged_from     (-first_reset_cycles + 1),
     .lobe_valid      (lobe_valid),
     .lobe_ready      (lobe_ready),
     .lobe_data       (lobe_data),
@@ -191,9 +196,36 @@ module rossano_bf_tb;
     rst_n = 1'b0;
   end
 
+  // Hold the first reset low over +first_reset rising edges of clk, 16
+  // unless given, as every later reset is held over 4. From a random start
+  // a flop whose reset input is already low sees no reset edge and clears
+  // only at the first clock edge, so the outputs are judged from the second.
+  initial begin
+    first_reset_cycles = FIRST_RESET_CYCLES;
+    void'($value$plusargs("first_reset=%d", first_reset_cycles));
+    cycle = -first_reset_cycles;
+    $display("first reset held for %0d cycles", first_reset_cycles);
+    if (first_reset_cycles < RESET_CYCLES) begin
+      $display("BENCH FAIL: first reset shorter than the minimum of %0d cycles", RESET_CYCLES);
+      $finish;
+    end
+  end
+
+  // With +strobe_after_reset, drive a PDM strobe in the first cycle after
+  // each reset ends. The synchronized reset still holds the capture
+  // register then, so the strobe must be ignored and the case's expected
+  // words stand. Test mode takes the raw reset and would count it.
+  initial begin
+    strobe_after_reset = $test$plusargs("strobe_after_reset");
+    ignored_strobes = 0;
+    if (strobe_after_reset && $test$plusargs("test_mode")) begin
+      $display("BENCH FAIL: +strobe_after_reset needs the synchronized reset, run it without +test_mode");
+      $finish;
+    end
+  end
+
   // initial state
   initial begin
-    cycle = -FIRST_RESET_CYCLES;
     pdm_data = '0;
     pdm_strobe = 1'b0;
     lobe_ready = 1'b0;
@@ -254,6 +286,19 @@ module rossano_bf_tb;
     end
   end
 
+  // Find the first cycle after a reset with the clock running.
+  function automatic logic reset_ends(int at);
+    if (at == 0) begin
+      return 1'b1;
+    end
+    for (int i = 0; i < int'(setup[SETUP_RESETS]) && i < 8; i++) begin
+      if (!reset_stopped(i) && at == reset_start(i) + RESET_CYCLES) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Drive strobes at the listed cycles. Between strobes pdm_data carries
   // noise, since the interface takes it only with a strobe.
   always @(posedge clk) begin
@@ -262,6 +307,11 @@ module rossano_bf_tb;
       pdm_strobe <= 1'b1;
       pdm_data <= strobes[strobe_index][31:0];
       strobe_index <= strobe_index + 1;
+    end else if (strobe_after_reset && reset_ends(cycle + 1)) begin
+      pdm_strobe <= 1'b1;
+      pdm_data <= noise;
+      ignored_strobes <= ignored_strobes + 1;
+      $display("cycle %0d: strobe in the first cycle after reset, to be ignored", cycle + 1);
     end else begin
       pdm_strobe <= 1'b0;
       pdm_data <= noise;
@@ -289,7 +339,7 @@ module rossano_bf_tb;
 
   // Check for unknown outputs once reset has acted.
   always @(posedge clk) begin
-    if (cycle >= -FIRST_RESET_CYCLES + 4) begin
+    if (cycle >= -first_reset_cycles + 4) begin
       if ($isunknown({lobe_valid, reg_ack})
           || (rst_n && $isunknown({lobe_data, lobe_tag, reg_rdata, scan_out}))) begin
         unknown_errors++;
@@ -338,6 +388,13 @@ module rossano_bf_tb;
     end
     $display("run end at cycle %0d: %0d strobes, %0d register accesses, %0d lobe words in %0d sets",
              cycle, strobe_index, register_completed, lobe_received, lobe_sets);
+    if (strobe_after_reset) begin
+      $display("%0d strobes driven in the first cycle after a reset", ignored_strobes);
+      if (ignored_strobes != int'(setup[SETUP_RESETS]) + 1) begin
+        $display("ERROR: %0d resets but %0d strobes after them", setup[SETUP_RESETS] + 1, ignored_strobes);
+        run_errors++;
+      end
+    end
 
     // Report the sample rate figure over the lobe sets from the case's first
     // counted one, after the canceller's latency has settled.

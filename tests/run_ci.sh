@@ -44,6 +44,7 @@ step partition_bench signoff_step "$OUT/partition_bench.verdict" run signoff/bea
 step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top"
 step lanes bash tests/lanes_test.sh
+step inside_checks make inside-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 
 # Partition flow to placement, equivalence and early sign-off
 step check_selftest make check-selftest LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
