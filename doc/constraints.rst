@@ -46,8 +46,9 @@ Every mode uses the same clock settings:
 
 * setup uncertainty 0.22 ns and hold uncertainty 0.05 ns,
 * derates of 0.95 early and 1.05 late on cells and nets, clock and data,
-* ``sg13g2_buf_4`` driving every input, the clock port included, and 10 fF on
-  every output.
+* at the partition, the drivers and loads that the top gives its ports (see
+  Partition boundary conditions below). The top's own ports keep a
+  ``sg13g2_buf_4`` driving every input and 10 fF on every output.
 
 The common files can be read again after clock tree synthesis. Set
 ``::clock_tree_built`` to 1 first. The clock is then propagated, and every port
@@ -55,9 +56,9 @@ delay is set against the register whose clock arrival is nearest the mean (a
 ``-reference_pin`` from ``at_mean_arrival``). Before the tree the same lines
 give plain delays against the ideal clock. When you write the partition's
 timing views, set ``timing_view`` to 1 before reading ``beam_partition.sdc``.
-The input drivers are then left out, because a driver on the clock port would
-be counted into every arc of the views, and the top drives that pin from its
-own tree.
+The input drivers and loads are then left out, because a driver on the clock
+port would be counted into every arc of the views, and the top drives that pin
+from its own tree.
 
 The SDC sets no ``set_max_transition`` or ``set_max_fanout``. The library's
 limits apply, including its fanout limit of 8 on the clock tree.
@@ -229,6 +230,125 @@ mean arrival, and hold across a segment between the levels depends on the
 skew between them. The top closes it, with hold buffers in the strip and the
 channels or by clocking the alignment stations to the partition pins' arrival,
 and the project's flat timing check holds it.
+
+Partition boundary conditions
+-----------------------------
+
+The partition's SDC loads each port group with the net that the top hangs on
+it in the worst of the four positions. Until RTL freeze the partition assumed
+10 fF on every output and a ``sg13g2_buf_4`` with no wire at every input. In
+the top, the broadcasts then reached 1.16 ns of transition at the partition
+pins (run ``top-h1``), because the partition's flow had sized its
+pass-station drivers for 10 fF and had placed its port buffers beside their
+logic, so that up to 0.09 pF of its own wire hung on each pin.
+
+The port buffers now stand beside their pins (``PORT_BUFFERS_AT_PINS`` in the
+partition's settings), so the top sees one buffer input at each partition
+input and one buffer output at each output. An output group's load is the
+top's wire and receiving pins. An input group's net is the top's wire and
+receivers, set as a load on the port and driven by a ``sg13g2_buf_1``, about
+as strong as the top's station flops that drive most of these nets, so that
+the pin sees about the top's transition. The clock port is driven by a
+``sg13g2_buf_8`` like the top's tap buffers. The sign-off configuration of
+the partition gives the same drivers and loads in its ``[[timing.port]]``
+entries, so that sign-off holds the SDC to them. The timing views leave the
+input drivers and loads out, since a driver would be counted into every arc
+and the top gives the views its own wires.
+
+The values were derived as follows:
+
+#. Build the partition and the top with the flow, and extract the top.
+#. For each partition pin of each of the four copies, read the net that the
+   top hangs on it at the slow corner: wire and receiving pins, without the
+   partition's own output pin (``make boundary LEVEL=rossano_bf``,
+   ``flow/rossano_bf/boundary.tcl``).
+#. Take the worst net of each group over the four positions, add 25% for the
+   slow corner's extraction (max RC is 1.12 times nominal), and round up to
+   5 fF.
+#. Rebuild both levels with the new values and check that they still cover
+   the top's worst.
+
+The last step runs in ``make signoff`` on the top's sign-off extraction at the
+slow corner (``scripts/boundary_report.py --sdc``), and fails if any group's
+load falls below the top's worst net. The western column's pass outputs are
+unused and its pass inputs tied low, so the eastern column sets those groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Driver
+     - Load (pF)
+     - Top's worst net, nominal (pF)
+     - Top's worst transition, nominal (ns)
+   * - ``partial_out``
+     -
+     - 0.115
+     - 0.088
+     - 0.557
+   * - ``partial_pass_out``
+     -
+     - 0.205
+     - 0.089
+     - 0.399
+   * - ``broadcast_pass_out``
+     -
+     - 0.035
+     - 0.015
+     - 0.176
+   * - ``scan_out``
+     -
+     - 0.035
+     - 0.024
+     - 0.160
+   * - ``clk``
+     - ``sg13g2_buf_8``
+     - 0.105
+     - 0.080
+     - 0.146
+   * - ``broadcast_in``
+     - ``sg13g2_buf_1``
+     - 0.130
+     - 0.102
+     - 0.392
+   * - ``broadcast_pass_in``
+     - ``sg13g2_buf_1``
+     - 0.120
+     - 0.093
+     - 0.416
+   * - ``partial_pass_in``
+     - ``sg13g2_buf_1``
+     - 0.020
+     - 0.012
+     - 0.093
+   * - ``rst_n``
+     - ``sg13g2_buf_1``
+     - 0.175
+     - 0.136
+     - 0.172
+   * - ``scan_en``
+     - ``sg13g2_buf_1``
+     - 0.140
+     - 0.112
+     - 0.041
+   * - ``test_mode``
+     - ``sg13g2_buf_1``
+     - 0.085
+     - 0.066
+     - 0.013
+   * - ``scan_in``
+     - ``sg13g2_buf_1``
+     - 0.120
+     - 0.096
+     - 0.127
+
+The nominal figures come from a trial build of both levels with the port
+buffers beside the pins. The output loads were first read with the
+partition's own pin capacitance included, which the timing view gives an
+output that also feeds the partition's logic, so ``partial_pass_out`` keeps
+the larger value of that reading (0.174 pF). The check on the sign-off
+extraction of the final layouts is in the run record of the whole-design
+sign-off.
 
 Exceptions
 ----------

@@ -24,7 +24,6 @@ GROUPS = {
     "scan_in": "input",
 }
 LOAD_STEP_PF = 0.005
-TRANSITION_STEP_NS = 0.05
 
 
 def round_up(value, step):
@@ -70,40 +69,34 @@ def main():
     if pins == 0 or missing:
         sys.exit(f"boundary: no figures for all four positions of {', '.join(missing) or 'any group'}")
 
-    # Round the worst of the four positions up to the constraint's value
+    # Round the worst net of the four positions up to the constraint's value
     lines = [f"Partition boundary conditions from the top's extraction at the slow corner{' (run ' + args.run + ')' if args.run else ''}",
-             f"{'group':20s} {'dir':6s} {'pins':>5s} {'worst load pF':>14s} {'set_load pF':>12s} "
-             f"{'worst transition ns':>20s} {'set_input_transition ns':>24s}  worst at"]
+             f"{'group':20s} {'dir':6s} {'pins':>5s} {'worst net pF':>13s} {'rounded pF':>11s} {'worst transition ns':>20s}  worst at"]
     for name, direction in GROUPS.items():
         group = worst[name]
         load, load_at = group["load"]
         transition, transition_at = group["transition"]
-        if direction == "output":
-            value = round_up(load, LOAD_STEP_PF)
-            lines.append(f"{name:20s} {direction:6s} {group['pins']:5d} {load:14.4f} {value:12.3f} {transition:20.3f} {'':>24s}  {load_at}")
-        else:
-            value = round_up(transition, TRANSITION_STEP_NS)
-            lines.append(f"{name:20s} {direction:6s} {group['pins']:5d} {load:14.4f} {'':>12s} {transition:20.3f} {value:24.2f}  {transition_at}")
+        lines.append(f"{name:20s} {direction:6s} {group['pins']:5d} {load:13.4f} {round_up(load, LOAD_STEP_PF):11.3f} "
+                     f"{transition:20.3f}  {load_at}, {transition_at}")
 
-    # Hold the partition's constraints to the top's worst
+    # Hold the partition's loads to the top's worst net of each group
     short = []
     if args.sdc:
         text = pathlib.Path(args.sdc).read_text()
-        given = {}
-        for command, value, name in re.findall(r"^\s*(set_load|set_input_transition) ([0-9.]+) \[get_ports \{?(\w+)", text, re.M):
-            given[name] = float(value)
+        given = {name: float(value) for value, name in
+                 re.findall(r"^\s*set_load ([0-9.]+) \[get_ports \{?(\w+)", text, re.M)}
         lines.append("")
         lines.append(f"against {args.sdc}")
-        for name, direction in GROUPS.items():
-            measured = worst[name]["load" if direction == "output" else "transition"][0]
+        for name in GROUPS:
+            measured = worst[name]["load"][0]
             if name not in given:
                 short.append(name)
-                lines.append(f"  {name:20s} FAIL: no {'set_load' if direction == 'output' else 'set_input_transition'} in the constraints")
+                lines.append(f"  {name:20s} FAIL: no set_load in the constraints")
                 continue
             verdict = "PASS" if given[name] >= measured else "FAIL"
             if verdict == "FAIL":
                 short.append(name)
-            lines.append(f"  {name:20s} {verdict}: constraint {given[name]:.3f}, top's worst {measured:.4f}")
+            lines.append(f"  {name:20s} {verdict}: set_load {given[name]:.3f} pF, top's worst net {measured:.4f} pF")
     pathlib.Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if short:

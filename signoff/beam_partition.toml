@@ -26,12 +26,35 @@ sdc = ["constraints/beam_partition_capture.sdc"]
 # Port budgets
 # Each port leaves 45% of the period inside the partition, so that every bus segment between the
 # partitions and the strip closes in all four positions.
+# Drivers and loads are the top's worst of the four positions, as the SDC gives them. Each group's
+# entry stands ahead of the one for every port, so that its driver and load bind.
+[[timing.port]]
+name = ["broadcast_in*", "broadcast_pass_in*", "partial_pass_in*", "rst_n", "scan_en", "test_mode", "scan_in*"]
+input_pct = [0, 55]
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = ["partial_out*"]
+output_pct = [0, 55]
+load_ff = 115
+
+[[timing.port]]
+name = ["partial_pass_out*"]
+output_pct = [0, 55]
+load_ff = 205
+
+[[timing.port]]
+name = ["broadcast_pass_out*", "scan_out*"]
+output_pct = [0, 55]
+load_ff = 35
+
+# The clock port, driven by the top's tap buffer
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 55]
 output_pct = [0, 55]
-driver = "sg13g2_buf_4"
-load_ff = 10
+driver = "sg13g2_buf_8"
+load_ff = 20
 
 # SRAMs
 [[macro]]
