@@ -353,6 +353,11 @@ sign-off.
 Exceptions
 ----------
 
+Both levels are timed with as few exceptions as the modes allow. Each one is
+listed below with the file that sets it and the reason written above it. There
+is no multicycle path, no clock group and no disabled arc at either level, and
+no exception covers a path between two registers in the functional mode.
+
 .. list-table::
    :header-rows: 1
 
@@ -366,17 +371,99 @@ Exceptions
      - ``rossano_bf.sdc``
      - Bounds the asynchronous reset in every mode. Only the test bypass
        carries it past ``reset_sync``, at the 20 ns test period.
+   * - ``set_false_path -hold -from rst_n``
+     - ``rossano_bf.sdc``
+     - The release is synchronized, or comes with the clock stopped.
    * - ``set_max_delay -ignore_clock_latency 20.0`` and
        ``set_false_path -hold`` from ``scan_en`` and ``test_mode``
      - ``rossano_bf.sdc``, flow only (no mode set)
      - The flow leaves both free so that shift paths get hold repair. They
        change only between tests or at the 20 ns test period, and every
        sign-off mode holds them by case analysis.
-   * - ``set_false_path -hold -from rst_n``
-     - ``rossano_bf.sdc``
-     - The release is synchronized, or comes with the clock stopped.
 
-There is no multicycle path and no false path between registers of the clock.
+Endpoints by mode
+~~~~~~~~~~~~~~~~~
+
+Run ``make exceptions LEVEL=beam_partition`` and then ``make exceptions
+LEVEL=rossano_bf``, after the sign-off run of each level. Each mode of a level
+is read in a timer session of its own on that level's final layout, the top
+with the partition's timing views as sign-off reads them. Which endpoints a
+constraint reaches does not depend on delays, so the slow corner alone is read.
+Every endpoint is counted: each pin with a setup, hold, recovery or removal
+check, each output port, and each pin where the timer ends a path without a
+check. An endpoint takes the first class that applies to it: a constant from a
+tie cell or a case value, a path exception that reaches it, a clock that is
+tied off or missing, no check at all, or timed.
+
+In the functional mode of the top, ``scan_en`` = 0 holds the scan enable of
+the 5,473 scan flops, of the four partitions and of the 19 clock gates, so
+these 5,496 pins are not timed. The scan data inputs stay timed at the
+functional period, because the flops check them whatever the enable holds.
+``test_mode`` = 0 blocks one arc, the port's input of the reset mux, and holds
+no endpoint. The two ``rst_n`` exceptions reach three endpoints: the clear pins
+of the two ``reset_sync`` flops and the blocked mux input, where the timer ends
+the path. The other 3,243 reset pins of the top and the partitions' ``rst_n``
+pins are timed for recovery and removal from the synchronizer.
+
+In ``shift`` and ``capture``, ``test_mode`` = 1 selects the port as every
+register's reset. The two ``rst_n`` exceptions then reach 3,253 endpoints: the
+clear pins of all 3,245 top registers that have a reset, the partitions' four
+``rst_n`` pins and the four antenna diodes beside those pins. The same value
+blocks the synchronizer's input of the reset mux. It is the only arc between
+two registers that a case value cuts in any mode, and it is cut on purpose,
+because the tester drives the reset in the test modes. ``scan_en`` holds the
+same 5,496 pins as in ``func``, at 1 in ``shift`` and at 0 in ``capture``.
+
+The partition has no path exception in any mode. ``scan_en`` holds the scan
+enable of its 6,527 flops and of its 1,150 clock gates, and every other check
+is timed, ``rst_n`` for recovery and removal like any other input.
+
+Constants from tie cells and pins without a check are counted too, although no
+SDC line makes them. At the top, 2,228 registers without a reset have their
+clear pin tied, 23 register data pins are tied (the synchronizer's first stage
+among them), the SRAMs' test and unused mask pins are tied, and the western
+partitions' pass inputs are tied low. Antenna diode inputs have no check, nor
+have the partition pins that nothing reads: the western partitions' pass
+outputs, 18 partial bits that the top does not use, and ``broadcast_in[63:60]``
+of each partition, which the partition does not read.
+
+Paths between registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The script fails if a path exception of ``func`` covers a path from a
+register's clock pin to a register's data pin. Before any exception is
+applied, it searches for such paths from the registers among an exception's
+``-from`` objects to those among its ``-to`` objects, through its
+``-through`` objects, and takes every register where an option is missing.
+Both ``rst_n`` exceptions start at a port, so they cover no such path, and the
+partition has no exception to search. Case values are listed apart. Every arc
+that a case value blocks is traced back to a register's clock pin and forward
+to a register's data pin, and in ``func`` no blocked arc lies between two
+registers at either level.
+
+``make exceptions-selftest`` adds a false path between the two flops of the
+worst setup path between flops to a copy of the ``func`` SDC. It checks that
+the script passes the committed constraints and fails the copy on that pair.
+
+The flow's own exceptions on ``scan_en`` and ``test_mode`` are read only when
+no mode is set, so the script, which reads the mode files, does not see them.
+They start at ports and cannot cover a path between registers.
+
+Agreement with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reports the number of excepted endpoints and records it, so an
+exception that grows to reach more endpoints fails its ``record`` check. The
+figure adds, over the three modes at the slow corner, the endpoints that each
+path exception reaches. Every ``rst_n`` endpoint lies under both ``rst_n``
+exceptions and counts twice, so the top's figure is 2 x (3 + 3,253 + 3,253) =
+13,018 with 6,509 distinct endpoints. The script counts the same way and fails
+if its count of excepted or of timed endpoints differs from the report of the
+level's sign-off run, or if that run judged another layout. The tables below
+come from the layouts of the sign-off run of commit ``c9258f2``, and both
+counts at both levels equal that run's.
+
+.. include:: generated/exceptions.rst
 
 Sign-off configurations
 -----------------------
@@ -393,9 +480,62 @@ input, and the top lists the reset crossings described above.
 Status
 ------
 
-The constraint files have been read on port shells of both levels, with one
-scan flop on each port bit, in OpenSTA and in the sign-off command's early
-checks. The partition's files have also passed the early checks on a netlist
-synthesized from its RTL before scan insertion. The top's RTL was still a port
-list, so its files have not met a real netlist. No layout has been timed with
-either, so every figure above is a budget, not a measurement.
+Both levels have been timed on their final layouts with extracted parasitics.
+The sign-off command timed each level in the three modes at the slow, typical
+and fast corners, the top with the partitions' timing views. ``make
+flat-timing`` timed the top flat, with the partitions' netlists and parasitics
+in place of their views. The figures below are those of the runs named in the
+first column. Timed and excepted endpoints are sign-off's sums over the three
+modes at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Timing
+     - Verdict
+     - Setup slack
+     - Hold slack
+     - Timed endpoints
+     - Excepted endpoints
+   * - ``l3-aim``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.508 ns
+     - +0.088 ns
+     - 64,683
+     - 0
+   * - ``top-h1``
+     - Top, sign-off
+     - SIGNOFF OPEN, on the mutants alone
+     - +0.609 ns
+     - +0.112 ns
+     - 45,126
+     - 13,018
+   * - ``top-h1``
+     - Top and partitions flat
+     - no failing endpoint in the sessions that its record lists
+     - +0.566 ns
+     - +0.106 ns
+     -
+     -
+   * - sign-off of commit ``c9258f2``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.272 ns
+     - +0.100 ns
+     - 64,683
+     - 0
+   * - sign-off of commit ``c9258f2``
+     - Top, sign-off
+     - SIGNOFF OPEN, on the mutants alone
+     - +0.545 ns
+     - +0.121 ns
+     - 45,126
+     - 13,018
+
+The run of commit ``c9258f2`` has the partition's boundary conditions of the
+section above, and the table holds no flat timing of it. The endpoint classes
+in the section on exceptions come from its layouts. The port budgets above are
+budgets, derived before any layout existed, while the slacks in this table are
+measured.

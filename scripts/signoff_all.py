@@ -20,6 +20,7 @@ def steps():
         ("partition sign-off", PARTITION, ["level-signoff"], ["partition flow"]),
         ("partition views", PARTITION, ["views"], ["partition sign-off"]),
         ("partition scan shift", PARTITION, ["netlist-checks"], ["partition flow"]),
+        ("partition exceptions", PARTITION, ["exceptions", "exceptions-selftest"], ["partition sign-off"]),
         ("top flow", TOP, ["gds", "hold-buffers", "check-final"], ["partition views"]),
         ("top sign-off", TOP, ["level-signoff"], ["top flow", "partition sign-off"]),
         ("flat timing", TOP, ["flat-timing", "flat-timing-selftest", "flat-buses"], ["top sign-off"]),
@@ -27,6 +28,7 @@ def steps():
         ("reset from unknown state", TOP, ["reset-x"], []),
         ("activity and drop counters", TOP, ["inside-checks"], []),
         ("partition boundary conditions", TOP, ["boundary"], ["top sign-off"]),
+        ("exceptions", TOP, ["exceptions", "exceptions-selftest"], ["top sign-off", "partition exceptions"]),
         ("bus tracks and buffers", TOP, ["bus-tracks", "bus-tracks-selftest"], ["top flow"]),
         ("placed cells by cause", TOP, ["cell-causes", "cell-causes-selftest"], ["top flow"]),
     ]
@@ -82,7 +84,7 @@ def main():
 
     # Run every step whose inputs were made
     for name, level, targets, needs in steps():
-        missing = [need for need in needs if results.get(need) != "pass"]
+        missing = [need for need in needs if results.get(need) not in ("pass", "judged")]
         if missing:
             results[name] = "not run"
             rows.append((name, "NOT RUN", 0, f"needs {', '.join(missing)}"))
@@ -94,7 +96,15 @@ def main():
         status = run_make(level, targets, args, log)
         seconds = round(time.time() - began)
         results[name] = "pass" if status == 0 else "fail"
-        rows.append((name, "PASS" if status == 0 else "FAIL", seconds, str(log)))
+        note = str(log)
+
+        # A sign-off run that judged the whole level lets the later steps run, though it failed
+        report = pathlib.Path(args.build) / "signoff" / level / "report.json"
+        if status != 0 and "level-signoff" in targets and report.is_file():
+            verdict = json.loads(report.read_text()).get("verdict", "unknown")
+            results[name] = "judged"
+            note = f"verdict {verdict}, {log}"
+        rows.append((name, "PASS" if status == 0 else "FAIL", seconds, note))
         print(f"signoff: {name}: {'pass' if status == 0 else 'FAIL'} in {seconds} s, log {log}", flush=True)
 
     # Summary with each level's verdict and the flat figures
