@@ -1,28 +1,28 @@
 name,figure,value
 beam_partition,bench_cycles,1491
-beam_partition,cell_area_um2,667249
+beam_partition,cell_area_um2,711306
 beam_partition,core_area_um2,1.93435e+06
 beam_partition,die_area_um2,1.95525e+06
 beam_partition,excepted_endpoints,0
 beam_partition,exceptions,3
-beam_partition,hold_slack_ns,0.087941
+beam_partition,hold_slack_ns,0.099589
 beam_partition,period_ns,7.2338
-beam_partition,power_mw,31.4465
-beam_partition,setup_slack_ns,0.507634
-beam_partition,synth_cells,20398
+beam_partition,power_mw,33.1498
+beam_partition,setup_slack_ns,0.272393
+beam_partition,synth_cells,20389
 beam_partition,timed_endpoints,64683
-beam_partition,wire_length_um,2.02237e+06
+beam_partition,wire_length_um,2.0058e+06
 rossano_bf,bench_sample_cycles,2880
-rossano_bf,cell_area_um2,628312
+rossano_bf,cell_area_um2,631291
 rossano_bf,core_area_um2,9.95115e+06
 rossano_bf,die_area_um2,9.99886e+06
 rossano_bf,excepted_endpoints,13018
 rossano_bf,exceptions,8
-rossano_bf,hold_slack_ns,0.112209
+rossano_bf,hold_slack_ns,0.120725
 rossano_bf,max_delays_ns,20
 rossano_bf,period_ns,7.2338
-rossano_bf,power_mw,165.311
-rossano_bf,setup_slack_ns,0.609057
-rossano_bf,synth_cells,25242
+rossano_bf,power_mw,172.216
+rossano_bf,setup_slack_ns,0.544513
+rossano_bf,synth_cells,25213
 rossano_bf,timed_endpoints,45126
-rossano_bf,wire_length_um,2.46232e+06
+rossano_bf,wire_length_um,2.50234e+06
