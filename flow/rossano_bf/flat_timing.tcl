@@ -18,13 +18,20 @@ puts "constraints: reading $::env(MODE_SDC)"
 read_sdc $::env(MODE_SDC)
 puts "constraints: done"
 
-# Read each level's extracted wires, the partition's once for each copy
-read_spef $::env(TOP_SPEF)
+# Read each level's extracted wires for this corner, the partition's once for each copy
 set partitions $::env(PARTITION_INSTANCES)
+set files [dict create top $::env(TOP_SPEF)]
 foreach instance $partitions {
-  read_spef -path $instance $::env(PARTITION_SPEF)
+  dict set files $instance $::env(PARTITION_SPEF)
 }
-report_parasitic_annotation
+dict for {scope file} $files {
+  if {$scope eq "top"} {
+    read_spef $file
+  } else {
+    read_spef -path $scope $file
+  }
+  report_parasitic_annotation
+}
 
 # Open the report
 set report [open $::env(FLAT_REPORT) w]
@@ -33,6 +40,37 @@ proc say {line} {
   puts "flat timing: $line"
 }
 say "corner $corner mode $mode"
+say "netlist top $::env(TOP_NETLIST)"
+say "netlist partition $::env(PARTITION_NETLIST)"
+
+# Count the drivers left without wires, by the level that holds them
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set counts [dict create]
+set kind ""
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> total]} {
+    set kind unannotated
+    dict set counts all unannotated $total
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> total]} {
+    set kind partial
+    dict set counts all partial $total
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    set scope [lindex [split $pin /] 0]
+    if {$scope ni $partitions} {
+      set scope top
+    }
+    dict incr counts $scope.$kind
+  }
+}
+if {![dict exists $counts all unannotated] || ![dict exists $counts all partial]} {
+  error "flat timing: the annotation report was not understood"
+}
+dict for {scope file} $files {
+  set unannotated [expr {[dict exists $counts $scope.unannotated] ? [dict get $counts $scope.unannotated] : 0}]
+  set partial [expr {[dict exists $counts $scope.partial] ? [dict get $counts $scope.partial] : 0}]
+  say "parasitics $scope $file unannotated $unannotated partial $partial"
+}
+say "parasitics all unannotated [dict get $counts all unannotated] partial [dict get $counts all partial]"
 
 # Totals of the whole design
 set setup [worst_slack -max]
@@ -42,42 +80,64 @@ set hold_total [total_negative_slack -min]
 say [format "summary setup_wns_ns %.4f setup_tns_ns %.4f setup_failing %d hold_wns_ns %.4f hold_tns_ns %.4f hold_failing %d" \
   $setup $setup_total [sta::endpoint_violation_count max] $hold $hold_total [sta::endpoint_violation_count min]]
 
-# Slack and slew through each partition's bus and test pins
-# A segment is named by the partition pins that its paths pass, so the figures hold for the
-# partials, the broadcasts and both pass stations of every copy.
+# Slack and slew at the pins that receive each partition's bus and test pins
+# A pin is live unless its driver is held constant or nothing beyond the boundary loads it. The
+# receivers of an input lie inside the partition, those of an output outside it. Antenna diodes
+# count as receivers, since they see the same wire.
 set buses {partial_out partial_pass_in partial_pass_out broadcast_in broadcast_pass_in broadcast_pass_out
   scan_in scan_out scan_en test_mode rst_n}
 foreach instance $partitions {
   foreach bus $buses {
     set pins [get_pins -quiet $instance/$bus*]
-    if {[llength $pins] == 0} {
-      say "segment $instance/$bus pins 0"
-      continue
+    set live 0
+    set constant 0
+    set receivers {}
+    foreach pin $pins {
+      set inward [expr {[get_property $pin direction] eq "input"}]
+      set held 0
+      set loads {}
+      set iterator [$pin connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set leaf [$iterator next]
+        set inside [string match $instance/* [get_full_name $leaf]]
+        if {[get_property $leaf direction] eq "output"} {
+          set held [expr {[sta::pin_sim_logic_value $leaf] in {0 1}}]
+        } elseif {$inside == $inward} {
+          lappend loads $leaf
+        }
+      }
+      $iterator finish
+      if {$held} {
+        incr constant
+      } elseif {[llength $loads]} {
+        incr live
+        lappend receivers {*}$loads
+      }
     }
     set figures {}
     foreach delay {max min} {
-      set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
-      if {[llength $paths] == 0} {
-        lappend figures none
-      } else {
+      set paths {}
+      if {[llength $receivers]} {
+        set paths [find_timing_paths -through $receivers -path_delay $delay -group_path_count 1]
+      }
+      if {[llength $paths]} {
         lappend figures [format "%.4f" [get_property [lindex $paths 0] slack]]
+      } else {
+        lappend figures none
       }
     }
-    set slew 0.0
-    foreach pin $pins {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
-        continue
-      }
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[get_property $load is_hierarchical]} {
-          continue
-        }
-        set slew [expr {max($slew, [get_property $load slew_max])}]
+    set slew none
+    foreach leaf $receivers {
+      set value [get_property $leaf slew_max]
+      if {$value ne "" && ($slew eq "none" || $value > $slew)} {
+        set slew $value
       }
     }
-    say [format "segment %s/%s pins %d setup_ns %s hold_ns %s slew_ns %.4f" $instance $bus [llength $pins] \
-      {*}$figures $slew]
+    if {$slew ne "none"} {
+      set slew [format "%.4f" $slew]
+    }
+    say [format "segment %s/%s pins %d live %d constant %d setup_ns %s hold_ns %s slew_ns %s" \
+      $instance $bus [llength $pins] $live $constant {*}$figures $slew]
   }
 }
 
@@ -85,7 +145,10 @@ foreach instance $partitions {
 foreach memory [get_cells -hierarchical -filter "is_memory == 1"] {
   set pins [get_pins -of_objects $memory -filter "direction == output"]
   set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1]
-  set figure [expr {[llength $paths] ? [format "%.4f" [get_property [lindex $paths 0] slack]] : "none"}]
+  set figure none
+  if {[llength $paths]} {
+    set figure [format "%.4f" [get_property [lindex $paths 0] slack]]
+  }
   say "sram [get_full_name $memory] read_setup_ns $figure"
 }
 
