@@ -271,7 +271,7 @@ $(VIEWS)/$(LEVEL).lef: $(FINAL).odb flow/common/abstract.tcl
 define view_rule
 $$(STAMPS)/view_$(1).sha: FORCE | $$(FINAL).odb
 	@test -f $$(call view_spef,$(1)) || { echo "views: $$(call view_spef,$(1)) is missing; run make level-signoff LEVEL=$$(LEVEL) first"; exit 1; }
-	@test "$$(VIEW_PARASITICS)" = flow || cmp -s $$(SIGNOFF_RUN)/layout/final.def $$(FINAL).def || \
+	@test "$$(VIEW_PARASITICS)" = flow || $$(PYTHON) scripts/same_layout.py --final $$(FINAL).def --signoff $$(SIGNOFF_RUN)/layout/final.def || \
 	  { echo "views: $$(SIGNOFF_RUN) signed off another layout than $$(FINAL).def"; exit 1; }
 	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC) flow/common/timing_view.tcl \
 	  $$(LAYOUT_SCRIPTS) --values "$$(TOOL_VERSIONS)" $$(VIEW_PARASITICS)

@@ -1,111 +1,303 @@
 Rossano-BF hand-off views
 =========================
 
-``make handoff`` (with ``LEVEL=rossano_bf`` for the top) writes the views of a
-level's final layout to ``build/LEVEL/handoff/``. Each file is rebuilt only
-when the content of its inputs changes, and ``manifest.csv`` lists every file
-with its size, SHA-256, source and run. The run is named by the final layout's
-folder, the stamp of its ECO stage inputs and the commit of the checkout.
+Both levels of Rossano-BF are handed over as a set of views of their final
+layouts. ``make handoff LEVEL=beam_partition`` writes the partition's views to
+``build/beam_partition/handoff/``, and ``make handoff LEVEL=rossano_bf`` those
+of the top to ``build/rossano_bf/handoff/``. Each file is rebuilt only when the
+content of its inputs changes, and ``manifest.csv`` lists every file with its
+size, SHA-256, source and run. The run is named by the final layout's folder,
+the stamp of its ECO stage inputs and the commit of the checkout.
+
+Every timing view, clock arrival and check is made on the extraction of the
+level's sign-off run, one SPEF for each corner, not on the flow's nominal
+``final.spef``. ``make handoff`` takes them from ``SIGNOFF_RUN``, by default
+``build/signoff/LEVEL``, and stops with a message when a corner's SPEF is
+missing or when the DEF that the sign-off run wrote of its layout differs from
+``final.def`` (``scripts/same_layout.py``, which allows the members
+of a DEF group to come in another order). Run the level's sign-off first.
+
+Files
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Corner and extraction
    * - ``LEVEL.gds``
-     - GDS of the final layout. The top's GDS holds the partitions' layouts.
+     - GDS of the final layout with the kit's cell and SRAM layouts. The
+       top's GDS holds the partition's.
+     - none
    * - ``LEVEL.lef``
-     - Abstract of the final layout, with every layer that it uses blocked.
+     - Abstract of the final database, with every layer that the layout uses
+       blocked over the whole outline
+     - none
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - Timing views on the extracted wires, each written in a session that
-       loads only its corner, without input drivers.
-   * - ``LEVEL.v``, ``LEVEL.spef``
-     - Netlist and parasitics of the final layout. The SPEF is the flow's one
-       nominal extraction, which all three views use.
+     - Timing views of the final database, each written in a session that
+       loads only its corner, from ``LEVEL.sdc`` without input drivers
+     - slow (1.08 V, 125 C) on ``LEVEL_slow.spef``, typical (1.20 V, 25 C) on
+       ``LEVEL_typ.spef``, fast (1.32 V, -40 C) on ``LEVEL_fast.spef``
+   * - ``LEVEL.v``
+     - Netlist of the final layout. The top's holds ``u_part0`` to ``u_part3``
+       as instances of ``beam_partition``.
+     - none
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The sign-off run's extraction of the final layout
+     - maximum RC at the slow corner, typical, and minimum RC at the fast
+       corner
    * - ``LEVEL.sdc``
-     - The top's hand-off constraints, described below. The partition hands
-       off ``beam_partition.sdc`` as committed.
-   * - ``rossano_bf_clock_io.csv``
-     - The clock arrival that the top's hand-off constraints give ``clk_io``.
-   * - ``rossano_bf_sdc_check.txt``
-     - The check of the top's hand-off constraints against the committed ones.
+     - Hand-off constraints, described below
+     - the clock arrival of every corner, each on its own SPEF
+   * - ``LEVEL_clock_io.csv``
+     - The measured clock arrival that ``LEVEL.sdc`` gives ``clk_io``
+     - each corner on its own SPEF
+   * - ``LEVEL_sdc_check.txt``
+     - The check of ``LEVEL.sdc`` against the committed constraints
+     - each corner on its own SPEF
+   * - ``LEVEL_readback.txt``
+     - What reading each view back gave, described below
+     - each corner on its own SPEF
 
-Hand-off constraints of the top
--------------------------------
+The top's views time the partitions by ``build/beam_partition/views/``, which
+``make views`` writes and the top's layout and sign-off read, not by the
+partition's hand-off folder.
 
-The committed constraints count the top's port budgets from the strip register
-whose clock arrival is nearest the mean (``at_mean_arrival``), a procedure of
-the sign-off command that the chip's tools do not have. The hand-off
-``rossano_bf.sdc`` sets the same budgets against ``clk_io``, a virtual clock
-with the period and uncertainties of ``clk``. Its source latency is the mean
-arrival of ``clk`` at the strip's registers on the final layout, given as an
-early and a late value. These are the means of the registers' early and late
-arrivals, because the 5% derates apply to the reference register's clock path
-in the committed reading but not to a latency. Their midpoint is the figure
-that ``mean_clock_arrival clk`` reports. The latency must be a source latency,
-since a virtual clock's network latency is dropped once the tree is built.
+Hand-off constraints
+--------------------
+
+The committed constraints of both levels count every port budget from the
+register whose clock arrival is nearest the mean (``at_mean_arrival``), a
+procedure of the sign-off command that the chip's tools do not have. The
+hand-off SDC sets the same budgets against ``clk_io``, a virtual clock with the
+period and uncertainties of ``clk``. Its source latency is the mean arrival of
+``clk`` at the level's own registers on the final layout, given as an early and
+a late value for each corner. These are the means of the registers' early and
+late arrivals, because the 5% derates apply to the reference register's clock
+path in the committed reading but not to a latency. Their midpoint is the
+figure that ``mean_clock_arrival clk`` reports. The latency must be a source
+latency, since a virtual clock's network latency is dropped once the tree is
+built.
 
 Set ``corner`` (``slow``, ``typ`` or ``fast``) and ``mode`` (``func``,
 ``shift`` or ``capture``) before you read the file. The mode sets the period
-and the case analysis of the mode files. The slow corner is the default, and
-without a mode the file gives the flow's reading, at the functional period with
-``scan_en`` and ``test_mode`` free, from which the timing views are written.
+and the case analysis of the level's mode files. The slow corner is the
+default. Without a mode the file gives the flow's reading, at the functional
+period with the test controls free, from which the timing views are written.
 
-``scripts/handoff_sdc.py`` writes the file from
-``constraints/rossano_bf_handoff.sdc`` and the arrivals that
-``flow/common/handoff_arrival.tcl`` measures on the final DEF and SPEF, one
-session a corner. The final layout of run ``top-h1`` gave these arrivals:
+``scripts/handoff_sdc.py`` writes the file from the level's body and the
+arrivals that ``flow/common/handoff_arrival.tcl`` measures on the final DEF,
+one session for each corner on that corner's SPEF.
+
+* The top's body, ``constraints/rossano_bf_handoff.sdc``, holds every
+  constraint itself.
+* The partition's body, ``constraints/beam_partition_handoff.sdc``, holds the
+  corner, the mode, ``clk_io`` and the propagated clock, and sources
+  ``beam_partition.sdc`` for the rest. The generator copies that file in place
+  of the ``source`` line, drops its ``source`` of the sign-off procedures and
+  replaces ``[at_mean_arrival clk]`` with ``{-clock clk_io}``. The port loads,
+  drivers and budgets of the hand-off copy are therefore always the committed
+  ones. The generator stops if the copy would still name the sign-off
+  installation.
+
+The layouts built from commit ``c9258f2`` with their sign-off runs gave these
+arrivals (``build/LEVEL/handoff/LEVEL_clock_io.csv``). The port registers are
+those at the far end of each data port's worst path, the clock, reset and test
+control ports apart. Their mean is given for comparison only.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Level and corner
      - Registers
      - Early (ns)
      - Late (ns)
      - Mean (ns)
      - Port registers, mean and range (ns)
-   * - slow
+   * - partition, slow
+     - 6,531
+     - 1.7481
+     - 1.9321
+     - 1.8401
+     - 232, 1.855 (1.812 to 1.888)
+   * - partition, typical
+     - 6,531
+     - 1.1039
+     - 1.2201
+     - 1.1620
+     - 232, 1.172 (1.148 to 1.193)
+   * - partition, fast
+     - 6,531
+     - 0.7439
+     - 0.8223
+     - 0.7831
+     - 232, 0.793 (0.774 to 0.806)
+   * - top, slow
      - 5,476
-     - 3.3145
-     - 3.6634
-     - 3.4889
-     - 718, 3.496 (3.436 to 3.626)
-   * - typ
+     - 3.2249
+     - 3.5643
+     - 3.3946
+     - 719, 3.381 (3.278 to 3.467)
+   * - top, typical
      - 5,476
-     - 2.1117
-     - 2.3340
-     - 2.2229
-     - 718, 2.226 (2.185 to 2.311)
-   * - fast
+     - 2.0509
+     - 2.2667
+     - 2.1588
+     - 719, 2.147 (2.086 to 2.199)
+   * - top, fast
      - 5,476
-     - 1.4532
-     - 1.6062
-     - 1.5297
-     - 718, 1.532 (1.493 to 1.580)
+     - 1.4114
+     - 1.5599
+     - 1.4857
+     - 719, 1.475 (1.435 to 1.500)
 
-The port registers are those at the far end of each port's worst setup path.
-Their mean is given for comparison only.
+Checking the constraints
+------------------------
 
-``make handoff`` checks the file before it lists it (``make handoff-check``
-alone). Both sets of constraints are read on the final DEF and SPEF, in each
-mode at each corner, one session each. The check fails on a warning while the
-hand-off file is read (an object that matches nothing, for example), on a
-``check_setup`` finding that the committed reading does not have, on a data
-port that is neither constrained nor held by case analysis, and on a port whose
-setup or hold slack differs by more than 3 ps from the committed reading with
-clock reconvergence pessimism removal off. On ``top-h1`` no port differed by
-more than 0.1 ps. ``make handoff-selftest`` feeds the check three damaged
-copies of the file (the slow arrival 10 ps later, a port that does not exist,
-an output left unconstrained) and fails unless it catches each.
+``make handoff`` checks the hand-off SDC before it lists it (``make
+handoff-check`` alone). Both sets of constraints are read on the final DEF, in
+each mode at each corner on that corner's SPEF, one session each. The check
+fails on a warning while the hand-off file is read, on a ``check_setup``
+finding that the committed reading does not have, on a data port that is
+neither constrained nor held by case analysis, and on a port whose setup or
+hold slack differs by more than 3 ps from the committed reading with clock
+reconvergence pessimism removal off. A port whose net reaches no cell inside
+the level is listed but not counted, since nothing behind it can be timed. In
+the partition these are ``broadcast_in[63:60]``, which the receiver never
+captures, and ``test_mode``.
 
-With clock reconvergence pessimism removal on, the committed reading gives
-every output port more setup and hold slack than the hand-off file, up to
-0.23 ns at the slow corner and 0.15 ns at the typical and fast corners on
-``top-h1`` (at least 0.08, 0.05 and 0.04 ns). Inputs agree either way. This is the
-credit for the clock path that the launching register shares with
-the reference register, from the ``clk`` pin down to the second level of the
-strip's tree. A neighbour on the chip's tree shares none of the top's tree, so
-the hand-off figures are the ones that chip integration can rely on. The
-hand-off file's worst port slacks on ``top-h1`` were 0.664 ns setup at the slow
-corner and 0.061 ns hold at the fast corner.
+Both levels passed in all nine modes and corners. No port differed by more
+than 0.1 ps. The worst hand-off port slacks in the functional mode were
+0.272 ns setup (slow) and 0.126 ns hold (fast) in the partition, and 0.545 ns
+setup (slow) and 0.064 ns hold (fast) at the top.
+
+``make handoff-selftest`` feeds the check three damaged copies of the file
+(the slow arrival 10 ps later, a port that does not exist, the first timed
+output left unconstrained) and fails unless it catches each. All three were
+caught at both levels.
+
+Reading the views back
+----------------------
+
+``make handoff-readback`` reads every view back once, and ``make handoff``
+lists its report, ``LEVEL_readback.txt``, in the manifest. The target fails
+when a reading fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Fails when
+   * - Abstract
+     - The layout tool, with the kit's technology LEF
+       (``flow/common/handoff_readback_lef.tcl``)
+     - The file holds other than one macro of the level's name, its size
+       differs from the DEF's die, its signal pins differ from the netlist's
+       ports in name or direction, a supply pin is missing, or no layer is
+       obstructed
+   * - Netlist, SPEF and SDC
+     - The timer, one session for each corner with the kit's libraries
+       (``flow/common/handoff_readback_timing.tcl``)
+     - A warning appears while the netlist is linked, the SPEF read or the SDC
+       read, a driver with a load has no parasitics, the linked ports differ
+       from the netlist's header, or no path is constrained
+   * - Timing views
+     - The timer, one session for each corner, with the view in a wrapper
+       that has the level's ports and the hand-off SDC
+     - A warning appears other than about cells and pins inside the block, a
+       port is not linked, a port that the netlist times is untimed, or the
+       view gives a port more than 3 ps more setup or hold slack than the
+       netlist on its SPEF
+   * - GDS
+     - KLayout through ``PYTHON_EXE`` (``scripts/handoff_readback_gds.py``)
+     - The top cell is other than the level's alone, its box differs from the
+       DEF's die, a master that the DEF places has no shapes, or a master is
+       placed a different number of times than the DEF's components give
+
+The views built from commit ``c9258f2`` read back without a finding
+(``build/LEVEL/handoff/LEVEL_readback.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Partition
+     - Top
+   * - Abstract
+     - 1,650 x 1,185 um as the die; 516 signal pins as the netlist's ports,
+       one power and one ground; pin shapes on Metal2 (12), Metal3 (504) and
+       TopMetal1 (44); one obstruction on each of Metal1 to TopMetal1
+     - 4,080 x 2,450.7 um as the die; 185 signal pins as the netlist's ports,
+       one power and one ground; pin shapes on Metal3 (112), Metal4 (73) and
+       TopMetal2 (66); one obstruction on each of Metal1 to TopMetal2
+   * - Netlist and SPEF
+     - 108,758 instances, 516 ports, 33,808 nets in each SPEF; every loaded
+       driver annotated
+     - 129,277 instances, 185 ports, 34,884 nets in each SPEF; every loaded
+       driver annotated
+   * - SDC on the netlist, worst setup and hold (ns)
+     - slow 0.244 and 0.332, typical 1.271 and 0.198, fast 1.854 and 0.100
+     - slow 0.545 and 0.288, typical 1.609 and 0.145, fast 2.216 and 0.064
+   * - Timing views with the SDC, worst setup and hold (ns)
+     - slow 0.087 and 0.249, typical 1.214 and 0.130, fast 1.815 and 0.055
+     - slow -0.132 and 0.085, typical 1.443 and 0.037, fast 2.109 and -0.002
+   * - GDS
+     - top cell ``beam_partition`` on the die; 335 cells; 108,758 placed
+       cells of 62 masters, as in the DEF
+     - top cell ``rossano_bf`` on the die; 631 cells; 129,277 placed cells of
+       62 masters, as in the DEF
+
+``make handoff-readback-selftest`` feeds each reading a damaged copy of its
+view, at the slow corner for the timer, and fails unless each is caught: the
+abstract without the first output pin, the netlist with one instance of an
+unknown cell, the SPEF without its last 20 nets, the SDC with a load on a port
+that does not exist, the timing view without the first output pin, the timing
+view with every table halved, and the GDS with a shape 10 um beyond the die.
+It also moves one component of a copy of the DEF by 1 um, which the
+comparison with the sign-off run's layout must find. All eight were caught at
+both levels.
+
+Known weaknesses
+----------------
+
+* The timing views are pessimistic against the netlist. They are written from
+  the final database, which keeps the layout tool's own sign-off settings
+  (``tools/README.rst``), while the readings above and the chip's timer take
+  the netlist without them. Those settings, put on the partition's netlist in
+  a session of its own at the slow corner, took most of the gap at the one
+  output that was traced (1.006 ns of setup slack fell to 0.388 ns, against
+  0.262 ns in the view). With the same SDC and SPEF the views gave every
+  port between 0.11 and 0.74 ns less setup slack and between 0.04 and
+  0.66 ns less hold slack at the slow corner in the partition, and between
+  0.20 and 1.04 ns and 0.05 and 1.03 ns at the top. At the fast corner the
+  gaps were up to 0.28 and 0.23 ns in the partition and 0.27 and 0.34 ns at
+  the top. The top's views therefore show a setup miss of 0.132 ns at the slow
+  corner and a hold miss of 2 ps at the fast corner that the netlist does not
+  have. No view gave any port more slack than the netlist.
+* A timing view can't carry a path delay exception over exactly. The top's
+  ``rst_n``, ``scan_en`` and ``test_mode`` are bounded by ``set_max_delay
+  -ignore_clock_latency``, and their slacks are left out of the comparison
+  of the views with the netlist.
+* The views are read without a mode, at the functional period with the test
+  controls free, so they give no separate shift or capture timing. They model
+  the port paths only.
+* With clock reconvergence pessimism removal on, the committed reading gives
+  the outputs more setup and hold slack than the hand-off file, up to 0.09 ns
+  (slow), 0.08 ns (typical) and 0.03 ns (fast) in the partition and 0.22,
+  0.14 and 0.10 ns at the top. This is the credit for the clock path that the
+  launching register shares with the reference register. A neighbour shares
+  none of the level's tree, so the hand-off figures are the ones to rely on.
+* The three SPEFs of a level hold the same values and differ only in their
+  capacitance unit (1.12, 1 and 0.88 pF), so the resistance is the same at
+  every corner.
+* The top's SPEFs hold the top's own wires only. 354 outputs of the
+  partitions drive nets with no load and have no parasitics: 336 pass outputs
+  of the western column, which nothing uses, and 18 partial bits of the
+  eastern partitions that the strip does not read. In the partition the five
+  unread inputs have none either.
+* The abstracts block every layer that the level uses over the whole outline,
+  so nothing can be routed across a block below its supply layer.
+* Each GDS holds empty cells from the kit's SRAM layouts (8 in the
+  partition, 16 at the top). None of them is a master that the DEF places.

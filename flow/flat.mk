@@ -44,8 +44,8 @@ $(FLAT_NETLISTS) $(FLAT_PARASITICS):
 
 $(FLAT)/%.rpt: $(FLAT_INPUTS)
 	@test -f $(LEVEL_DIR)/flat_timing.tcl || { echo "flat timing: $(LEVEL) holds no partition"; exit 1; }
-	@test -n "$(FLAT_ANY_LAYOUT)" || { cmp -s $(SIGNOFF_TOP)/layout/final.def $(FINAL).def && \
-	  cmp -s $(SIGNOFF_PARTITION)/layout/final.def $(PARTITION_BUILD)/final.def; } || \
+	@test -n "$(FLAT_ANY_LAYOUT)" || { $(PYTHON) scripts/same_layout.py --final $(FINAL).def --signoff $(SIGNOFF_TOP)/layout/final.def && \
+	  $(PYTHON) scripts/same_layout.py --final $(PARTITION_BUILD)/final.def --signoff $(SIGNOFF_PARTITION)/layout/final.def; } || \
 	  { echo "flat timing: the sign-off runs judged other layouts than the final ones; set FLAT_ANY_LAYOUT=1 to time them"; exit 1; }
 	@test $(words $(FLAT_LIBS_$(flat_corner))) -eq $(FLAT_LIB_COUNT) || \
 	  { echo "flat timing: a Liberty view is missing at the $(flat_corner) corner"; exit 1; }

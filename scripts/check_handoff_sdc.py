@@ -34,6 +34,7 @@ def read_slacks(path):
                 "direction": row["direction"],
                 "case": row["case"],
                 "clock": row["clock"] == "1",
+                "pins": int(row["pins"]),
                 "setup": slack(row["setup_ns"]),
                 "hold": slack(row["hold_ns"]),
                 "setup_plain": slack(row["setup_no_crpr_ns"]),
@@ -61,6 +62,7 @@ def main():
     parser.add_argument("--committed", required=True, help="the committed mode files, as PREFIX_MODE.sdc")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["slow"])
+    parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=FILE", help="each corner's extraction")
     parser.add_argument("--tolerance", type=float, default=0.003, help="ns")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--committed-out", type=pathlib.Path, help="folder with the committed readings to reuse")
@@ -69,19 +71,26 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     pnr = shlex.split(args.pnr)
     committed_out = args.committed_out or args.out
+    extraction = dict(item.split("=", 1) for item in args.spef)
+    missing = [corner for corner in args.corners if not pathlib.Path(extraction.get(corner, "")).is_file()]
+    if missing:
+        sys.exit(f"check_handoff_sdc: no extraction for corner {', '.join(missing)} among {args.spef}")
     failures = []
     lines = [f"Hand-off constraints {args.sdc} against {args.committed}_MODE.sdc, "
              f"tolerance {args.tolerance * 1000:.0f} ps", ""]
+    lines.extend(f"Extraction at the {corner} corner: {extraction[corner]}" for corner in args.corners)
+    lines.append("")
 
     for corner, mode in [(corner, mode) for corner in args.corners for mode in args.modes]:
-        print(f"check_handoff_sdc: {mode} mode, {corner} corner")
+        print(f"check_handoff_sdc: {mode} mode, {corner} corner, {extraction[corner]}")
         where = f"{mode} {corner}"
+        spef = extraction[corner]
 
         # Read the committed mode file, unless an earlier reading is given
         committed = committed_out / f"committed_{corner}_{mode}"
         if not committed.with_suffix(".csv").is_file():
             print(f"check_handoff_sdc: reading {args.committed}_{mode}.sdc")
-            code = run(pnr + [SESSION], committed.with_suffix(".log"), CORNER=corner,
+            code = run(pnr + [SESSION], committed.with_suffix(".log"), CORNER=corner, LAYOUT_SPEF=spef,
                        CHECK_SDC=f"{args.committed}_{mode}.sdc", SLACKS_OUT=str(committed.with_suffix(".csv")),
                        SETUP_OUT=str(committed.with_suffix(".setup.rpt")))
             if code != 0:
@@ -91,7 +100,7 @@ def main():
         # Read the hand-off file in the same mode
         handoff = args.out / f"handoff_{corner}_{mode}"
         print(f"check_handoff_sdc: reading {args.sdc} with mode {mode}")
-        code = run(pnr + [SESSION], handoff.with_suffix(".log"), CORNER=corner, CHECK_SDC=args.sdc,
+        code = run(pnr + [SESSION], handoff.with_suffix(".log"), CORNER=corner, LAYOUT_SPEF=spef, CHECK_SDC=args.sdc,
                    CHECK_MODE=mode, SLACKS_OUT=str(handoff.with_suffix(".csv")),
                    SETUP_OUT=str(handoff.with_suffix(".setup.rpt")))
         if code != 0:
@@ -122,8 +131,9 @@ def main():
             failures.append(f"{where}: the readings define clocks on different ports")
         ours = {name: port for name, port in ours.items() if not port["clock"]}
         held = sorted(name for name, port in ours.items() if port["case"])
+        unread = sorted(name for name, port in ours.items() if not port["pins"] and not port["case"])
         for name, port in sorted(ours.items()):
-            if port["setup"] is None and not port["case"]:
+            if port["setup"] is None and not port["case"] and port["pins"]:
                 failures.append(f"{where}: port {name} is unconstrained in the hand-off reading")
             if (port["setup"] is None) != (theirs[name]["setup"] is None):
                 failures.append(f"{where}: port {name} is constrained in one reading only")
@@ -146,16 +156,17 @@ def main():
         # Report the worst gap of each bus, and the hand-off reading's worst port slacks
         constrained = sum(1 for port in ours.values() if port["setup"] is not None)
         lines.append(f"Mode {mode}, {corner} corner: {len(ours)} data ports, {constrained} constrained, "
-                     f"held by case analysis: {', '.join(held) or 'none'}, clock ports: {', '.join(clocks) or 'none'}")
+                     f"held by case analysis: {', '.join(held) or 'none'}, clock ports: {', '.join(clocks) or 'none'}, "
+                     f"unconnected inside: {', '.join(unread) or 'none'}")
         for kind in ("setup", "hold"):
             timed = [(port[kind], name) for name, port in ours.items() if port[kind] is not None]
             if timed:
                 value, name = min(timed)
                 lines.append(f"  worst hand-off {kind} slack {value:.4f} ns at {name}")
-        lines.append(f"  {'port':14s} {'setup':>9s} {'hold':>9s} {'setup':>9s} {'hold':>9s}  (hand-off minus committed, ns)")
-        lines.append(f"  {'':14s} {'no CRPR':>9s} {'no CRPR':>9s} {'CRPR':>9s} {'CRPR':>9s}")
+        lines.append(f"  {'port':18s} {'setup':>9s} {'hold':>9s} {'setup':>9s} {'hold':>9s}  (hand-off minus committed, ns)")
+        lines.append(f"  {'':18s} {'no CRPR':>9s} {'no CRPR':>9s} {'CRPR':>9s} {'CRPR':>9s}")
         for group, gaps in sorted(worst.items()):
-            lines.append(f"  {group:14s} " + " ".join(f"{gap:+9.4f}" for gap in gaps))
+            lines.append(f"  {group:18s} " + " ".join(f"{gap:+9.4f}" for gap in gaps))
         lines.append("")
 
     # Verdict

@@ -11,6 +11,7 @@ import time
 
 PARTITION = "beam_partition"
 TOP = "rossano_bf"
+HANDOFF = ["handoff", "handoff-check", "handoff-selftest", "handoff-readback", "handoff-readback-selftest"]
 
 
 def steps():
@@ -19,11 +20,13 @@ def steps():
         ("partition flow", PARTITION, ["gds", "hold-buffers", "check-final"], []),
         ("partition sign-off", PARTITION, ["level-signoff"], ["partition flow"]),
         ("partition views", PARTITION, ["views"], ["partition sign-off"]),
+        ("partition hand-off", PARTITION, HANDOFF, ["partition sign-off"]),
         ("partition scan shift", PARTITION, ["netlist-checks"], ["partition flow"]),
         ("partition exceptions", PARTITION, ["exceptions", "exceptions-selftest"], ["partition sign-off"]),
         ("top flow", TOP, ["gds", "hold-buffers", "check-final"], ["partition views"]),
         ("top sign-off", TOP, ["level-signoff"], ["top flow", "partition sign-off"]),
         ("flat timing", TOP, ["flat-timing", "flat-timing-selftest", "flat-buses"], ["top sign-off"]),
+        ("top hand-off", TOP, HANDOFF, ["top sign-off"]),
         ("top scan shift and bus latency", TOP, ["netlist-checks"], ["top flow"]),
         ("reset from unknown state", TOP, ["reset-x"], []),
         ("activity and drop counters", TOP, ["inside-checks"], []),

@@ -75,8 +75,14 @@ if {abs(($early + $late) / 2 - $mean) > 0.0005} {
 }
 puts "handoff arrival: $::env(CORNER) $count registers, early $early ns, late $late ns, mean $mean ns"
 
-# Registers at the far end of every budgeted port's paths, for the record
-set budgeted [get_ports -filter "direction == input" {pdm_* lobe_* reg_* scan_in*}]
+# Registers at the far end of every data port's paths, for the record, without the clock, reset and
+# test control ports, whose paths reach nearly every register
+set budgeted {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $::env(ARRIVAL_SKIP)} {
+    lappend budgeted $port
+  }
+}
 set ends {}
 foreach path [find_timing_paths -from $budgeted -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   lappend ends [get_full_name [get_property $path endpoint_clock_pin]]

@@ -43,7 +43,8 @@ foreach crpr {1 0} {
   }
 }
 
-# Write one line a port, with its case setting and whether a clock is defined on it
+# Write one line a port, with its case setting, whether a clock is defined on it, and how many cell
+# pins its net reaches, none where the logic behind an unread input was removed
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -51,13 +52,15 @@ foreach clock [all_clocks] {
   }
 }
 set table [open $::env(SLACKS_OUT) w]
-puts $table "port,direction,case,clock,setup_ns,hold_ns,setup_no_crpr_ns,hold_no_crpr_ns"
+puts $table "port,direction,case,clock,pins,setup_ns,hold_ns,setup_no_crpr_ns,hold_no_crpr_ns"
 foreach port $ports {
   set name [get_full_name $port]
   with_output_to_variable text [list report_constant $port]
   set case [expr {[regexp {case=(\S+)} $text -> value] ? $value : ""}]
   set clock [expr {$name in $clock_ports}]
-  puts $table [join [concat [list $name [get_property $port direction] $case $clock] [dict get $slacks $name]] ,]
+  set net [get_nets -quiet -of_objects $port]
+  set pins [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] : 0}]
+  puts $table [join [concat [list $name [get_property $port direction] $case $clock $pins] [dict get $slacks $name]] ,]
 }
 close $table
 puts "handoff check: [llength $ports] ports written to $::env(SLACKS_OUT)"
