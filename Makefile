@@ -198,8 +198,13 @@ level-signoff: $(FINAL).gds hold-buffers check-final
 	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "level-signoff: $(LEVEL) is not signed off: $$(grep '^SIGNOFF' $(LOGS)/signoff.log)"; exit 1; }
 
 # Every level from a clean checkout to GDS, its sign-off run and the project's own checks, with a summary
+# Each level's make starts from the caller's environment, without this one's exports, since a level's
+# settings would otherwise pass to the next level through the environment.
 signoff:
-	$(PYTHON) scripts/signoff_all.py --build $(BUILD_ROOT) --threads $(THREADS) --summary $(BUILD_ROOT)/signoff/summary.txt
+	mkdir -p $(BUILD_ROOT)/signoff
+	$(file >$(BUILD_ROOT)/signoff/make_variables.txt,$(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name))))
+	$(PYTHON) scripts/signoff_all.py --build $(BUILD_ROOT) --threads $(THREADS) --summary $(BUILD_ROOT)/signoff/summary.txt \
+	  --unset $(BUILD_ROOT)/signoff/make_variables.txt
 
 # Four-state simulation of reset from an unknown and from random start states, on the RTL
 reset-x:

@@ -18,8 +18,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Port loads and drivers
-# Each group takes the worst net of its four positions in the top's nominal extraction, with 25% for
-# the slow corner's wires, rounded up to 5 fF. An input's net is loaded onto the port and driven by a
+# Each group takes the worst net of its four positions in the top's extraction, with 25% or more for the
+# slow corner's wires and for changes between layouts of the top, rounded up to 5 fF. An input's net is loaded onto the port and driven by a
 # sg13g2_buf_1, about as strong as the top's station flops, so that the pin sees the top's transition.
 # The views leave the drivers out, since a driver counts into every arc, and the top drives the clock
 # pin from its own tree.
@@ -32,11 +32,11 @@ if {![info exists timing_view] || !$timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_1 -pin X $data_inputs
     set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
     set_load 0.130 [get_ports {broadcast_in[*]}]
-    set_load 0.120 [get_ports {broadcast_pass_in[*]}]
-    set_load 0.020 [get_ports {partial_pass_in[*]}]
+    set_load 0.160 [get_ports {broadcast_pass_in[*]}]
+    set_load 0.035 [get_ports {partial_pass_in[*]}]
     set_load 0.175 [get_ports rst_n]
-    set_load 0.140 [get_ports scan_en]
-    set_load 0.085 [get_ports test_mode]
+    set_load 0.200 [get_ports scan_en]
+    set_load 0.140 [get_ports test_mode]
     set_load 0.120 [get_ports {scan_in[*]}]
     set_load 0.105 [get_ports clk]
 }

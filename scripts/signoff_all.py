@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import subprocess
@@ -37,6 +38,13 @@ def steps():
     ]
 
 
+def clean_environment(unset):
+    """The caller's environment without what the calling make exported"""
+    names = set(pathlib.Path(unset).read_text().split()) if unset else set()
+    names |= {"MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "MAKE_TERMOUT", "MAKE_TERMERR"}
+    return {key: value for key, value in os.environ.items() if key not in names}
+
+
 def run_make(level, targets, args, log):
     """Run one make call and keep its output"""
     command = ["make", "--no-print-directory", f"LEVEL={level}", f"BUILD_ROOT={args.build}", f"THREADS={args.threads}"]
@@ -44,7 +52,7 @@ def run_make(level, targets, args, log):
     with open(log, "w") as stream:
         stream.write(" ".join(command) + "\n")
         stream.flush()
-        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=clean_environment(args.unset))
     return result.returncode
 
 
@@ -75,6 +83,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--unset", help="file with the names of the variables that the calling make set")
     args = parser.parse_args()
 
     logs = pathlib.Path(args.build) / "signoff" / "logs"
