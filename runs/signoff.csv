@@ -1,17 +1,17 @@
 name,figure,value
 beam_partition,bench_cycles,1491
-beam_partition,cell_area_um2,711306
+beam_partition,cell_area_um2,703760
 beam_partition,core_area_um2,1.93435e+06
 beam_partition,die_area_um2,1.95525e+06
 beam_partition,excepted_endpoints,0
 beam_partition,exceptions,3
-beam_partition,hold_slack_ns,0.099589
+beam_partition,hold_slack_ns,0.103403
 beam_partition,period_ns,7.2338
-beam_partition,power_mw,33.1498
-beam_partition,setup_slack_ns,0.272393
+beam_partition,power_mw,33.2721
+beam_partition,setup_slack_ns,0.158524
 beam_partition,synth_cells,20389
 beam_partition,timed_endpoints,64683
-beam_partition,wire_length_um,2.0058e+06
+beam_partition,wire_length_um,2.03758e+06
 rossano_bf,bench_sample_cycles,2880
 rossano_bf,cell_area_um2,631291
 rossano_bf,core_area_um2,9.95115e+06
