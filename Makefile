@@ -202,7 +202,7 @@ level-signoff: $(FINAL).gds hold-buffers check-final
 # settings would otherwise pass to the next level through the environment.
 signoff:
 	mkdir -p $(BUILD_ROOT)/signoff
-	$(file >$(BUILD_ROOT)/signoff/make_variables.txt,$(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name))))
+	echo $(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),'$(name)')) > $(BUILD_ROOT)/signoff/make_variables.txt
 	$(PYTHON) scripts/signoff_all.py --build $(BUILD_ROOT) --threads $(THREADS) --summary $(BUILD_ROOT)/signoff/summary.txt \
 	  --unset $(BUILD_ROOT)/signoff/make_variables.txt
 
