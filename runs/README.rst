@@ -162,6 +162,28 @@ DRC the detailed router's count.
      - 628,312
      - 35,268
 
+   * - ``so-r2``
+     - GDS, partition PASS after ``--record``, top OPEN (mutants)
+     - +0.545
+     - 0
+     - +0.100 (flat, fast)
+     - 0
+     - 0
+     - 631,291
+     - 35,459
+   * - ``so-r4``
+     - top signed off on the wrong SDC, FAIL
+     - -2.39
+     - -199.6
+     - -0.018
+     - 0
+     - 0
+     - not kept
+     - not kept
+
+``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
+records them with the trial builds around them.
+
 ``top-place`` held the broadcast launch registers in a band on the strip's
 centre line. ``top-lane`` dropped that band, kept a lane free of cells along
 the strip's west edge and padded the station flops. ``top-r1`` added the top's

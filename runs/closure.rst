@@ -173,3 +173,32 @@ drivers of its SDC explain all three. Both levels were then run whole with
 ``--record`` on the layouts of ``so-r2``: the partition gave SIGNOFF PASS and
 the top SIGNOFF OPEN, with only the mutants open, and ``runs/signoff.csv``
 holds their figures (commit 48dbcfd).
+
+Whole runs after the record
+---------------------------
+
+``so-r3`` (commit 6bc967d) was stopped during the partition's sign-off run,
+because the flat timing compared the layouts byte by byte and a sign-off run
+writes the top's DEF groups in another order; ``scripts/same_layout.py`` now
+compares them with the group order left out. ``so-r4`` (commit b72a415) passed
+the partition's flow, sign-off (SIGNOFF PASS), views, hand-off, scan shift and
+exceptions, but built the top with the partition's SDC:
+
+.. code-block:: text
+
+   Warning: [SDC-002] constraints/beam_partition.sdc:26: get_ports: nothing is named partial_out[*]
+   fail setup/func/slow_1p08V_125C: -2.3855 ns (at least 0), reg_addr[11] to u_register_port.reg_rdata[24]$_DFF_PP0_/D
+
+The make of the whole run exported the partition's ``SDC`` into the
+environment of the top's make, which kept it (``SDC ?=``). Each level's make
+now starts from the caller's environment without the variables that the
+calling make set. On the sign-off extraction of the top of c9258f2 the
+boundary check failed for four input groups (``broadcast_pass_in`` 0.123 pF,
+``partial_pass_in`` 0.027, ``scan_en`` 0.154, ``test_mode`` 0.108 against the
+SDC's 0.120, 0.020, 0.140 and 0.085), so their loads were raised, and the
+partition was signed off again with ``--record`` on commit 6e8a379: SIGNOFF
+PASS, setup +0.159 ns, hold +0.103 ns, 33.27 mW. ``so-r5`` (commit f534902)
+stopped at its first line, because make expanded the recipe's file function
+before the folder existed. ``so-r6`` (commit a291cd3) was stopped at the end of
+the session, before its first stage finished, so no whole run of the current
+commit has been made.
