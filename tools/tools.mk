@@ -19,6 +19,9 @@ EQUIV_BUDGET := 1800
 # Tool-only commands that the stage scripts source after the constraints
 export PNR_HOOKS := tools/laypnr_hooks.tcl
 
+# Tool-only commands that the timing views source after the constraints
+export PNR_VIEW_HOOKS := tools/laypnr_view_hooks.tcl
+
 # Folder from which the synthesis reads files that an SDC sources
 export SDC_READ_DIR := /opt/signoff
 
