@@ -204,7 +204,7 @@ signoff:
 	mkdir -p $(BUILD_ROOT)/signoff
 	echo $(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),'$(name)')) > $(BUILD_ROOT)/signoff/make_variables.txt
 	$(PYTHON) scripts/signoff_all.py --build $(BUILD_ROOT) --threads $(THREADS) --summary $(BUILD_ROOT)/signoff/summary.txt \
-	  --unset $(BUILD_ROOT)/signoff/make_variables.txt
+	  --unset $(BUILD_ROOT)/signoff/make_variables.txt --run "$(RUN_ID)"
 
 # Four-state simulation of reset from an unknown and from random start states, on the RTL
 reset-x:
@@ -278,7 +278,7 @@ $$(STAMPS)/view_$(1).sha: FORCE | $$(FINAL).odb
 	@test -f $$(call view_spef,$(1)) || { echo "views: $$(call view_spef,$(1)) is missing; run make level-signoff LEVEL=$$(LEVEL) first"; exit 1; }
 	@test "$$(VIEW_PARASITICS)" = flow || $$(PYTHON) scripts/same_layout.py --final $$(FINAL).def --signoff $$(SIGNOFF_RUN)/layout/final.def || \
 	  { echo "views: $$(SIGNOFF_RUN) signed off another layout than $$(FINAL).def"; exit 1; }
-	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC) flow/common/timing_view.tcl \
+	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC) flow/common/timing_view.tcl $$(PNR_VIEW_HOOKS) \
 	  $$(LAYOUT_SCRIPTS) --values "$$(TOOL_VERSIONS)" $$(VIEW_PARASITICS)
 
 $$(VIEWS)/$$(LEVEL)_$(1).lib: $$(STAMPS)/view_$(1).sha

@@ -160,7 +160,7 @@ endif
 define handoff_lib
 $(HANDOFF_STAMPS)/lib_$(1).sha: FORCE | $(HANDOFF_LAYOUT) $(HANDOFF)/$(LEVEL).sdc $(HANDOFF_SIGNOFF_LAYOUT)
 	@$(PYTHON) scripts/stamp.py $$@ --files $(HANDOFF_LAYOUT) $(call handoff_spef,$(1)) $(HANDOFF)/$(LEVEL).sdc \
-	  flow/common/timing_view.tcl $(LAYOUT_SCRIPTS) $(call handoff_libs,$(1)) --values "$(TOOL_VERSIONS)" $(LEVEL)
+	  flow/common/timing_view.tcl $(PNR_VIEW_HOOKS) $(LAYOUT_SCRIPTS) $(call handoff_libs,$(1)) --values "$(TOOL_VERSIONS)" $(LEVEL)
 
 $(HANDOFF)/$(LEVEL)_$(1).lib: $(HANDOFF_STAMPS)/lib_$(1).sha
 	mkdir -p $(HANDOFF)

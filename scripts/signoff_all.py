@@ -47,7 +47,8 @@ def clean_environment(unset):
 
 def run_make(level, targets, args, log):
     """Run one make call and keep its output"""
-    command = ["make", "--no-print-directory", f"LEVEL={level}", f"BUILD_ROOT={args.build}", f"THREADS={args.threads}"]
+    command = ["make", "--no-print-directory", f"LEVEL={level}", f"BUILD_ROOT={args.build}", f"THREADS={args.threads}",
+               f"RUN_ID={args.run}"]
     command += targets
     with open(log, "w") as stream:
         stream.write(" ".join(command) + "\n")
@@ -84,12 +85,17 @@ def main():
     parser.add_argument("--threads", default="8")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--unset", help="file with the names of the variables that the calling make set")
+    parser.add_argument("--run", default="", help="name of this run for the generated tables (default signoff-COMMIT)")
     args = parser.parse_args()
 
     logs = pathlib.Path(args.build) / "signoff" / "logs"
     logs.mkdir(parents=True, exist_ok=True)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    if not commit:
+        print("signoff: FAIL the checkout's commit can't be read")
+        sys.exit(1)
+    args.run = args.run or f"signoff-{commit}"
     results = {}
     rows = []
     start = time.time()
@@ -121,7 +127,7 @@ def main():
 
     # Summary with each level's verdict and the flat figures
     failed = [row for row in rows if row[1] != "PASS"]
-    text = [f"Whole-design sign-off of commit {commit}{' with uncommitted changes' if dirty else ''}, "
+    text = [f"Whole-design sign-off {args.run} of commit {commit}{' with uncommitted changes' if dirty else ''}, "
             f"{round(time.time() - start)} s at {args.threads} threads", ""]
     for name, verdict, seconds, note in rows:
         text.append(f"{verdict:8s} {name:34s} {seconds:6d} s  {note}")
@@ -133,7 +139,7 @@ def main():
     for level in (PARTITION, TOP):
         text += ["", f"{level} hold buffers and floorplan"]
         text += ["  " + line for line in read_lines(pathlib.Path(args.build) / level / "reports" / "hold_buffers.txt", r"^(PASS|FAIL)")]
-        text += ["  " + line for line in read_lines(pathlib.Path(args.build) / level / "logs" / "check_final.log", r"^(PASS|FAIL|check)")]
+        text += ["  " + line for line in read_lines(pathlib.Path(args.build) / level / "logs" / "check_final.log", r"^\s*(PASS|FAIL)|^check")]
     text += ["", f"{len(rows) - len(failed)} of {len(rows)} steps passed"]
     text.append("SIGNED OFF" if not failed and not dirty else "NOT SIGNED OFF")
     summary = pathlib.Path(args.summary)

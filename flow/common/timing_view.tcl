@@ -18,6 +18,8 @@ if {$routed} {
 puts "constraints: reading $::env(SDC)"
 read_sdc $::env(SDC)
 puts "constraints: done"
+# Time as sign-off does, without the flow's repair margin that the database keeps
+source $::env(PNR_VIEW_HOOKS)
 source $::env(WIRE_RC)
 
 # Time the extracted wires, or the placement's estimate before routing
