@@ -12,6 +12,7 @@ TOOL_LINES = {
     "setup_removed": r"\[INFO RSZ-0059\] Removed (\d+) buffers",
     "setup_cones": r"\[INFO RSZ-9903\] Rebuilt (\d+) cones of logic",
     "setup_none": r"\[INFO RSZ-0098\] No setup violations found",
+    "setup_found": r"\[INFO RSZ-0094\] Found (\d+) endpoints with setup violations",
     "hold_inserted": r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers",
     "hold_found": r"\[INFO RSZ-0046\] Found (\d+) endpoints with hold violations",
     "hold_margin_only": r"\[INFO RSZ-9967\] (\d+) of them meet hold and miss the margin alone",
