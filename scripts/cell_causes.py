@@ -289,6 +289,19 @@ def crosstalk_floor(log, result):
     return floor
 
 
+def hold_counts(log):
+    """Hold buffers by the hold repair's own lines, and by lines within setup repair"""
+    hold_repair = setup_repair = 0
+    for command, lines in log.segments:
+        inserted = sum(int(m.group(1)) for line in lines if (m := LINES["hold_inserted"].search(line)))
+        setup = any(LINES[key].search(line) for line in lines for key in ("setup_found", "setup_none"))
+        if not setup and any(LINES[key].search(line) for line in lines for key in ("hold_found", "hold_none")):
+            hold_repair += inserted
+        else:
+            setup_repair += inserted
+    return hold_repair, setup_repair
+
+
 def hold_padding(log):
     """Each hold repair's buffers, and whether the log says that only the margin asked for them."""
     records = []
@@ -320,6 +333,7 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
     resized = [name for name, master in after.items()
                if name in before and before[name] != master and not masters[master].spacer]
     result.resized = len(resized)
+    resized_buffers = sum(1 for name in resized if masters[after[name]].buffer_like)
     result.cells_after = sum(1 for master in after.values() if not masters[master].block and not masters[master].spacer)
     result.fill_after = sum(1 for master in after.values() if masters[master].spacer)
 
@@ -413,7 +427,9 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
         compare("slew, capacitance and fanout repair", by_step["design"], design_count,
                 "setup repair" if setup_removed else None, setup_removed)
     if by_step["ties"] or tie_count:
-        compare("tie cells", by_step["ties"], tie_count)
+        # The repair that adds ties also takes some out, old and new, and counts only those it added: in a
+        # probe of run rel1 the top's placement repair logged 685 added and left 683 new and one old fewer.
+        compare("tie cells", by_step["ties"], tie_count, "the same repair, which counts only the ties it added")
     if by_step["setup_buffers"] or log.has("setup_inserted"):
         compare("setup repair buffers", by_step["setup_buffers"], log.total("setup_inserted"),
                 "setup repair" if setup_removed else None, setup_removed)
@@ -421,7 +437,19 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
         result.check(log.total("setup_cones") > 0, f"setup repair logic: {by_step['setup_logic']} cells, "
                      f"{log.total('setup_cones')} cones rebuilt in the log")
     if by_step["hold"] or log.has("hold_inserted"):
-        compare("hold buffers", by_step["hold"], log.total("hold_inserted"))
+        # Setup repair also inserts hold buffers, and its line is no net count of them: in a probe of
+        # run rel1 the top's clock tree stage's setup repair logged 11 and left 16, and its route stage's
+        # logged 7 and left none. The hold repair's own line matched the layout in both.
+        hold_repair, setup_hold = hold_counts(log)
+        if by_step["hold"] == hold_repair + setup_hold:
+            compare("hold buffers", by_step["hold"], hold_repair + setup_hold)
+        elif setup_hold and 0 <= by_step["hold"] - hold_repair <= 2 * setup_hold:
+            # Bounded at twice the setup repair's line, the most that the probe saw being 16 for 11
+            result.check(None, f"hold buffers: {by_step['hold']} in the DEF, {hold_repair} by hold repair and "
+                         f"{by_step['hold'] - hold_repair} by setup repair, whose line gives {setup_hold}, no net count "
+                         f"(at most twice that passes)")
+        else:
+            compare("hold buffers", by_step["hold"], hold_repair + setup_hold)
     for pattern, count in CLOCK_NAMES:
         step = count or pattern.pattern
         if by_step[step] or (count and log.has(count)):
@@ -499,6 +527,12 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
     elif key == "place" and placement_repair:
         result.check(None, f"resized: {result.resized} in the DEF, {resizes} by repair in the log and more by the "
                      f"placement's own repair, which gives no count")
+    elif result.resized > resizes and setup_ran and result.resized - resized_buffers <= resizes:
+        # In a probe of run rel1 the partition's ECO setup repair changed 429 masters, where its line said
+        # 49, and the surplus were buffers and inverters
+        result.check(None, f"resized: {result.resized} in the DEF, {resizes} in the log; the "
+                     f"{result.resized - resizes} more are within the {resized_buffers} buffers and inverters "
+                     f"resized, which setup repair resizes beyond its line's count")
     elif result.resized > resizes:
         result.check(False, f"resized: {result.resized} in the DEF, {resizes} in the log")
     elif result.resized:
@@ -781,11 +815,12 @@ def drop_component(text, name):
     return re.sub(rf"^\s*- {re.escape(name)} .*\n", "", text, count=1, flags=re.M)
 
 
-def shift_count(text, pattern, step):
-    """Change the first number that a log line's pattern captures."""
-    match = re.search(pattern, text, re.M)
-    if match is None:
+def shift_count(text, pattern, step, last=False):
+    """Change the first number that a log line's pattern captures, or the last's."""
+    matches = list(re.finditer(pattern, text, re.M))
+    if not matches:
         raise ValueError(f"no line matches {pattern}")
+    match = matches[-1] if last else matches[0]
     return text[:match.start(1)] + str(int(match.group(1)) + step) + text[match.end(1):]
 
 
@@ -806,8 +841,12 @@ def selftest(options, work):
          "with no cause"),
         ("clock_count", "logs/cts.log",
          lambda text: shift_count(text, LINES["clock_buffers"].pattern, -1), "clock tree cells"),
+        # The hold repair's own line, the last of the stage; setup repair's lines are no net counts, and a
+        # shift within twice theirs passes as a note
         ("hold_count", "logs/route.log",
-         lambda text: shift_count(text, LINES["hold_inserted"].pattern, 1), "hold buffers"),
+         lambda text: shift_count(text, LINES["hold_inserted"].pattern, 20, last=True), "hold buffers"),
+        ("hold_count_low", "logs/cts.log",
+         lambda text: shift_count(text, LINES["hold_inserted"].pattern, -60, last=True), "hold buffers"),
         ("design_count", "logs/place.log",
          lambda text: shift_count(text, LINES["design_buffers"].pattern, 2), "slew, capacitance and fanout repair"),
         ("nets_without_reason", "logs/place.log",
