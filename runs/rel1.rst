@@ -49,7 +49,7 @@ the view session took it over.
 The same session with the aim ended read +0.54 ns and wrote a minimum period of
 6.697 ns. Flat timing of the same pair, which reads both netlists and needs no
 view, passed with setup +0.537 ns and hold +0.102 ns, so the miss was the
-view's alone. The views now end the aim (``tools/laypnr_view_hooks.tcl``,
+view's alone. The views now end the aim (view hooks in ``tools/``,
 commits ``8af7765`` and ``4199189``). The same fix removes most of the
 pessimism of the views against the netlists that ``doc/handoff.rst`` listed.
 
