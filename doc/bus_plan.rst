@@ -61,7 +61,7 @@ Latency
 
 Measured by the bus latency test (``tests/bus_latency``) with a marked table
 read answer and a sample start, on the RTL and on the final netlists of both
-levels (run ``netlist-checks``). Both give the figures below.
+levels (run ``rel3``, ``make netlist-checks``). Both give the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -88,132 +88,194 @@ levels (run ``netlist-checks``). Both give the figures below.
 Flat timing
 -----------
 
-The figures below come from flat timing of the final pair (``make flat-timing
-LEVEL=rossano_bf``, run ``top-h1``): both levels' routed netlists and
-extracted wires, every mode, one corner a session. Each row takes the paths
-through one partition's bus pins, so a segment's figure covers the wire inside
-the partition up to its pin as well. Slack is the worst over the three modes,
-setup at the slow corner and hold at the slow and fast corners. Transition is
-the largest at any load of the bus nets at the slow corner, against the
-library's limit of 2.507 ns.
+The figures below come from flat timing of the release run ``rel3`` (``make
+flat-timing flat-buses LEVEL=rossano_bf``): both levels' final netlists, each
+level's sign-off extraction of the corner (maximum RC at the slow corner,
+minimum RC at the fast one), every mode, one corner a session. Each row takes
+the paths through one partition's bus pins, so a segment's figure covers the
+wire inside the partition up to its pin as well. Slack is the worst over the
+three modes. Transition is the largest at the receiving pins of the segment,
+against the library's limit of 2.507 ns. The latency simulation above runs
+without delays, so these figures carry the timing of every bus.
+
+.. include:: generated/flat_buses.rst
+
+Every segment has over 4.3 ns of setup slack at the slow corner and over
+0.16 ns of hold slack at the fast corner. The tightest hold is on the
+broadcasts from the alignment stations into the east partitions, whose
+stations sit beside the strip's west edge.
+
+Repeaters and hold buffers
+--------------------------
+
+``scripts/top_bus_buffers.py`` counts the top's cells on each bus segment in
+the final DEF of ``rel3``, and those among them that hold repair added. No
+segment between two partitions has one, since the wire crosses only the 40 um
+channel, and the western partitions' pins are unbuffered at the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bus segment
-     - Bits
-     - Setup (ns)
-     - Hold, slow (ns)
-     - Hold, fast (ns)
-     - Transition (ns)
-     - Top buffers (bits, most in series)
+   * - Segment
+     - Bits buffered
+     - Most in series
+     - Buffers
+     - Of them for hold
    * - ``u_part1/partial_out`` to the alignment station
-     - 98 of 104
-     - +5.021
-     - +0.697
-     - +0.254
-     - 0.515
-     - 111 (66, 4)
+     - 47 of 104
+     - 4
+     - 89
+     - 89
    * - ``u_part2/partial_out`` to the alignment station
-     - 98 of 104
-     - +5.112
-     - +0.751
-     - +0.280
-     - 0.606
-     - 37 (30, 2)
-   * - ``u_part0/partial_out`` to ``u_part1/partial_pass_in``
-     - 104
-     - +4.817
-     - +0.887
-     - +0.308
-     - 0.533
-     - none
-   * - ``u_part3/partial_out`` to ``u_part2/partial_pass_in``
-     - 104
-     - +4.805
-     - +0.893
-     - +0.311
-     - 0.540
-     - none
-   * - ``u_part1/partial_pass_out`` to the strip station
-     - 104
-     - +4.793
-     - +0.629
-     - +0.268
-     - 0.402
-     - 52 (38, 5)
-   * - ``u_part2/partial_pass_out`` to the strip station
-     - 98 of 104
-     - +4.836
-     - +0.656
-     - +0.270
-     - 0.393
-     - 14 (13, 2)
+     - 32 of 104
+     - 4
+     - 66
+     - 66
    * - Alignment station to ``u_part1/broadcast_in``
-     - 64
-     - +4.690
-     - +1.023
-     - +0.377
-     - 0.942
-     - 4 (4, 1)
+     - 10 of 64
+     - 1
+     - 10
+     - 0
    * - Alignment station to ``u_part2/broadcast_in``
-     - 64
-     - +4.716
-     - +1.033
-     - +0.387
-     - 0.945
-     - 2 (2, 1)
+     - 6 of 64
+     - 1
+     - 6
+     - 0
    * - Strip station to ``u_part1/broadcast_pass_in``
-     - 64
-     - +4.272
-     - +1.001
-     - +0.371
-     - 1.122
-     - 16 (16, 1)
+     - 1 of 64
+     - 1
+     - 1
+     - 0
    * - Strip station to ``u_part2/broadcast_pass_in``
-     - 64
-     - +4.170
-     - +1.054
-     - +0.390
+     - 7 of 64
+     - 1
+     - 7
+     - 0
+   * - Every other segment
+     - none
+     -
+     - 0
+     - 0
+
+The partials leave the east partitions on the hold-critical segments that the
+plan names, and only those take hold buffers. The broadcasts' buffers are
+repair buffers for slew and timing on the strip side. The rest of the bus
+wires run from a register on one side of the boundary to a register, or to the
+input buffer that the partition's flow puts beside each input pin, on the
+other.
+
+Before and after
+----------------
+
+Three changes since the first routed top (``top-h1``) moved these figures.
+The partition's port groups got loads and drivers derived from the top's
+extraction (``doc/constraints.rst``, section Partition boundary conditions),
+with its port buffers beside their pins. The partial stations got their own
+clock branch with a lead of 0.15 ns. And the partition's timing views are now
+written as sign-off reads the layout (``runs/rel1.rst``). The table gives the
+top's buffers on each segment (hold buffers in brackets where counted) and
+the largest transition at the slow corner. The ``top-h1`` transitions are the
+largest at any load of the bus nets on the flow's nominal extraction, and the
+``rel3`` ones those at the receiving pins on the maximum-RC extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Buffers, ``top-h1``
+     - Buffers, ``rel1``
+     - Buffers, ``rel3``
+     - Transition, ``top-h1`` (ns)
+     - Transition, ``rel3`` (ns)
+   * - ``u_part1/partial_out`` to the alignment station
+     - 111
+     - 191 (191)
+     - 89 (89)
+     - 0.515
+     - 0.568
+   * - ``u_part2/partial_out`` to the alignment station
+     - 37
+     - 200 (200)
+     - 66 (66)
+     - 0.606
+     - 0.602
+   * - ``u_part0/partial_out`` to ``u_part1/partial_pass_in``
+     - none
+     - none
+     - none
+     - 0.533
+     - 0.091
+   * - ``u_part3/partial_out`` to ``u_part2/partial_pass_in``
+     - none
+     - none
+     - none
+     - 0.540
+     - 0.102
+   * - ``u_part1/partial_pass_out`` to the strip station
+     - 52
+     - 56 (56)
+     - none
+     - 0.402
+     - 0.352
+   * - ``u_part2/partial_pass_out`` to the strip station
+     - 14
+     - 42 (42)
+     - none
+     - 0.393
+     - 0.544
+   * - Alignment station to ``u_part1/broadcast_in``
+     - 4
+     - 19 (0)
+     - 10 (0)
+     - 0.942
+     - 0.463
+   * - Alignment station to ``u_part2/broadcast_in``
+     - 2
+     - 6 (0)
+     - 6 (0)
+     - 0.945
+     - 0.482
+   * - Strip station to ``u_part1/broadcast_pass_in``
+     - 16
+     - 5 (0)
+     - 1 (0)
+     - 1.122
+     - 0.604
+   * - Strip station to ``u_part2/broadcast_pass_in``
+     - 15
+     - 8 (0)
+     - 7 (0)
      - 1.159
-     - 15 (15, 1)
+     - 0.440
    * - ``u_part1/broadcast_pass_out`` to ``u_part0/broadcast_in``
-     - 64
-     - +4.252
-     - +1.176
-     - +0.469
+     - none
+     - none
+     - none
      - 0.981
-     - none
+     - 0.206
    * - ``u_part2/broadcast_pass_out`` to ``u_part3/broadcast_in``
-     - 64
-     - +4.255
-     - +1.175
-     - +0.469
-     - 0.972
      - none
+     - none
+     - none
+     - 0.972
+     - 0.206
 
-Buffers in the top are counted by ``scripts/top_bus_buffers.py`` on the final
-DEF. No segment between two partitions has one, since the wire crosses only
-the 40 um channel. The top's hold repair put delay cells and buffers on the
-partials from the east partitions into the strip, the hold-critical segments
-that the plan names (211 cells in all), and timing repair put one buffer on 37
-broadcast bits on the strip side. The rest of the bus wires run from a
-register on one side of the boundary to a register, or to the input buffer
-that the partition's flow puts at each input pin, on the other.
-
-The broadcasts' transitions of 0.94 to 1.16 ns come from the partitions'
-own pass-station drivers and from the strip stations, some of them
-``sg13g2_buf_1`` placed by timing repair, driving 0.15 pF of wire across the
-boundary. The partition's constraints load its outputs with 10 fF, so its
-flow did not size those drivers for the top's wire. The transitions stay
-under half of the library's limit and every segment has over 4 ns of setup
-slack, so they were left as they are.
+The broadcasts' transitions fell to half or less, since the partition's pass
+drivers and the strip's stations are now sized for the top's wire. Run
+``so-r2`` (commit c9258f2, before the partition's input loads were raised)
+put no hold buffer on any partial segment and 32 and 1 on the two broadcasts
+into ``u_part2`` and ``u_part1``. With the raised loads the partial hold
+buffers came back in ``rel1``, on views that read the partition's boundary
+0.1 to 0.7 ns pessimistically, and fell to 89 north and 66 south in ``rel3``.
+The cause of the difference between ``so-r2`` and ``rel3`` on the partials
+was not traced. With the buffers in, flat hold on these segments is +0.251
+and +0.268 ns at the fast corner.
 
 Tracks
 ------
 
 The table below sets the bits of each bus segment against the routing tracks
-that cross it in the final layout of run ``top-h1``. Each segment is a line
+that cross it in the final layout of run ``rel3``. Each segment is a line
 across the buses' path, and a bit crosses it when the register or partition
 pin that launches it and the one that captures it lie on opposite sides.
 Tracks are those of each layer whose preferred direction crosses the line
@@ -227,7 +289,7 @@ copies of the layout.
 .. code-block:: text
 
    python3 scripts/bus_tracks.py --def build/rossano_bf/final.def \
-       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run top-h1 --out doc/generated/bus_tracks.rst
+       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run rel3 --out doc/generated/bus_tracks.rst
 
 .. include:: generated/bus_tracks.rst
 
@@ -238,7 +300,7 @@ the Metal3 tracks, which is 98% of the half that global route may use. At
 global route of the first top placement (``top-place``) this edge overflowed
 at 67 gcells. The 30 um lane free of cells along the edge now lets the wires
 spread over Metal3 and Metal5, and at the station band's west edge they take
-22% and 12% of those layers. The vertical channel carries its 168 bits
+20 to 21% and 11 to 13% of those layers. The vertical channel carries its 168 bits
 straight across on Metal3, at 30 to 34% use.
 
 The partials of partitions 1 and 2, and that of partition 3 on its way through

@@ -44,14 +44,17 @@ First review
        line, all buses meet the strip beside the horizontal channel.
      - First placed and globally routed top with its congestion map
        (``top-place``), and the bus plan's bits-against-tracks table on the
-       routed top (``top-h1``).
+       release run's routed top (``rel3``). The tightest segment, the strip's
+       west edge, carries 330 bus wires on 671 Metal3 tracks (49%), and the
+       router ended with no violation.
    * - R4
      - The SRAM clock-to-output (5.22 ns at the slow corner) leaves about
        1.3 ns of the period.
      - Moderate
      - Every SRAM output goes straight into a register beside the pins.
-     - Placed timing at the slow corner, and flat timing of the final pair,
-       with the worst SRAM read path in the run record (``top-h1``).
+     - Placed timing at the slow corner, and flat timing of both levels in
+       the release run (``rel3``): the worst SRAM read path, the direction
+       grid's, has +0.589 ns of setup slack at the slow corner.
    * - R5
      - A 34-bit beam squared overflows the 32-bit power word.
      - Moderate
@@ -101,8 +104,10 @@ First review
      - Minor
      - The hold-critical segments are named: eastern partitions to the strip
        stations and back.
-     - First routed top, flat hold at the fast corner and hold buffers per
-       segment in the bus plan (``top-h1``).
+     - Flat hold at the fast corner and hold buffers per segment in the bus
+       plan (``rel3``). Only the partials from the east partitions take hold
+       buffers (89 north, 66 south), and their flat hold is +0.251 and
+       +0.268 ns.
 
 Follow-up review
 ----------------
