@@ -460,8 +460,8 @@ exceptions and counts twice, so the top's figure is 2 x (3 + 3,253 + 3,253) =
 13,018 with 6,509 distinct endpoints. The script counts the same way and fails
 if its count of excepted or of timed endpoints differs from the report of the
 level's sign-off run, or if that run judged another layout. The tables below
-come from the layouts of the sign-off run of commit ``c9258f2``, and both
-counts at both levels equal that run's.
+come from the layouts of the release run ``rel3`` (commit ``997116a``), and
+both counts at both levels equal that run's.
 
 .. include:: generated/exceptions.rst
 
@@ -533,9 +533,32 @@ modes at the slow corner.
      - +0.121 ns
      - 45,126
      - 13,018
+   * - ``rel3``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.159 ns
+     - +0.103 ns
+     - 64,683
+     - 0
+   * - ``rel3``
+     - Top, sign-off
+     - SIGNOFF OPEN, on the mutants alone
+     - +0.704 ns
+     - +0.096 ns
+     - 45,126
+     - 13,018
+   * - ``rel3``
+     - Top and partitions flat, each corner's sign-off extraction
+     - no failing endpoint in any mode or corner
+     - +0.537 ns
+     - +0.096 ns
+     -
+     -
 
-The run of commit ``c9258f2`` has the partition's boundary conditions of the
-section above, and the table holds no flat timing of it. The endpoint classes
-in the section on exceptions come from its layouts. The port budgets above are
+The release run ``rel3`` has the partition's boundary conditions of the
+section above, with the input loads raised after the boundary check of
+``c9258f2`` (``runs/closure.rst``). The partition's worst setup there is the
+``rst_n`` recovery path. The endpoint classes in the section on exceptions
+come from its layouts. The port budgets above are
 budgets, derived before any layout existed, while the slacks in this table are
 measured.

@@ -181,8 +181,30 @@ DRC the detailed router's count.
      - not kept
      - not kept
 
+   * - ``rel1``
+     - GDS, partition PASS, top FAIL (views' ``min_period``, mutants)
+     - +0.550
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 633,015
+     - 35,963
+   * - ``rel3``
+     - GDS, partition PASS, top OPEN (mutants); release run
+     - +0.704
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 629,205
+     - 35,150
+
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
-records them with the trial builds around them.
+records them with the trial builds around them. ``rel1`` and ``rel3`` are the
+whole runs from an empty build of this round, with records of their own;
+``rel3`` is the release run of release 1.0. The top's rows give its own
+figures, with the partition's in ``runs/rel3.rst``.
 
 ``top-place`` held the broadcast launch registers in a band on the strip's
 centre line. ``top-lane`` dropped that band, kept a lane free of cells along

@@ -202,3 +202,16 @@ stopped at its first line, because make expanded the recipe's file function
 before the folder existed. ``so-r6`` (commit a291cd3) was stopped at the end of
 the session, before its first stage finished, so no whole run of the current
 commit has been made.
+
+Whole runs of the release
+-------------------------
+
+``rel1`` (commit ``515070c``) was the first whole ``make signoff`` from an
+empty build to finish. It passed 14 of 17 steps. The top failed sign-off's
+``min_period`` check on the partition's slow view, whose session had kept the
+layout tool's repair aim, and two of the project's own steps failed: the
+exceptions table had no run name, and the cell count by cause met tool lines
+that leave part of a repair uncounted. ``rel3`` (commit ``997116a``), with all
+three fixed and the top's new figures recorded, passed 15 of 17 steps: the top
+is OPEN on the mutants alone, and the read-back of the hand-off views fails its
+bar of 3 ps. ``runs/rel1.rst`` and ``runs/rel3.rst`` record both.
