@@ -19,7 +19,8 @@ It ran on a copy of the build, with the make include beside the Makefile:
 ``make cell-causes cell-causes-selftest
 THREADS=8 RUN_ID="l3-aim and top-h1"``. The count took 4 s and the selftest
 10 s. All 103 checks passed, and 9 figures have no count in the logs (listed
-below). ``doc/generated/cell_causes.rst`` holds the tables of this run.
+below). ``doc/generated/cell_causes.rst`` held the tables of this run until the
+release run replaced them (last section).
 
 .. code-block:: text
 
@@ -615,3 +616,59 @@ Not assigned or not checked
 - The selftest has no case for a raised port buffer count at placement. The
   shortfall there is put down to the placement's repair, which gives no
   count, so a higher logged count would pass.
+
+Release run
+-----------
+
+The release run ``rel3`` (commit ``997116a``) ran the same count inside
+``make signoff``, on layouts with the partition's boundary conditions, the
+partial stations' own clock branch and the partition's views written as
+sign-off reads the layout. ``doc/generated/cell_causes.rst`` now holds its
+tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Synthesis
+     - Placed, without fill, tap and decap
+     - Placed, with fill, tap and decap
+     - Crosstalk buffers placed, at least
+   * - beam_partition
+     - 4
+     - 20,389
+     - 33,453
+     - 110,725
+     - 415
+   * - rossano_bf
+     - 1
+     - 25,213
+     - 35,150
+     - 129,537
+     - 1,021
+   * - Whole design
+     -
+     - 106,769
+     - 168,962
+     - 572,437
+     - 2,681
+
+The whole design places 2.04 times the specification's estimate. The
+partition grew by 3,352 placed cells against the baseline, most of them from
+the port buffers beside the pins and the repair of the heavier port loads.
+
+On the layouts of ``rel1`` the count failed four of its checks, where the
+layout tool's lines leave part of a repair uncounted. A probe counted the
+masters after each command of a copy of each stage: the partition's ECO setup
+repair changed 429 masters where its line gave 49 (the surplus all buffers and
+inverters, most on the ``rst_n`` tree), the top's setup repair left 16 hold
+buffers for a line of 11 at the clock tree stage and none for a line of 7 at
+route while the hold repair's own lines matched, and the top's placement
+repair logged 685 ties added and left 683 new ones. The script now gives each
+as a note with its bound: resized cells beyond the line only if all of them
+can be buffers and inverters of a stage that ran setup repair, hold buffers
+from setup repair up to twice its line, and ties up to the line's count. The
+bound on setup repair's hold buffers is loose, so a hold repair line that is
+wrong by less than that passes as a note. Its selftest damages the hold
+repair's own line by +20 and by -60 and catches both, 8 of 8 cases in all.
