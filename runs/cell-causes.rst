@@ -655,8 +655,9 @@ tables.
      - 2,681
 
 The whole design places 2.04 times the specification's estimate. The
-partition grew by 3,352 placed cells against the baseline, most of them from
-the port buffers beside the pins and the repair of the heavier port loads.
+partition grew by 3,352 placed cells against the baseline. The boundary
+conditions (port loads and drivers, and the port buffers beside the pins) came
+between the two runs, and the growth was not split by cause between them.
 
 On the layouts of ``rel1`` the count failed four of its checks, where the
 layout tool's lines leave part of a repair uncounted. A probe counted the
