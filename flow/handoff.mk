@@ -180,14 +180,17 @@ HANDOFF_READBACK_ARGS = --pnr "$(PNR)" --layout-python "$(PYTHON_EXE)" --level $
 $(HANDOFF_STAMPS)/readback.sha: FORCE | $(HANDOFF_VIEWS)
 	@$(PYTHON) scripts/stamp.py $@ --files $(HANDOFF_READBACK_INPUTS) --values "$(TOOL_VERSIONS)" "$(PYTHON_EXE)"
 
+# The report is kept when the reading finished with findings (exit 3), so that the manifest lists it;
+# handoff-readback then fails on its verdict. Any other failure stops here.
 $(HANDOFF_READBACK): $(HANDOFF_STAMPS)/readback.sha
 	@test -n "$(PYTHON_EXE)" || { echo "handoff-readback: PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
-	rm -rf $(HANDOFF_WORK)/readback $@
-	$(call run_stage,handoff_readback,$(PYTHON) scripts/handoff_readback.py $(HANDOFF_READBACK_ARGS) \
-	  --corners $(HANDOFF_CORNERS) --work $(HANDOFF_WORK)/readback --report $(REPORTS)/handoff_readback.txt)
+	rm -rf $(HANDOFF_WORK)/readback $@ $(REPORTS)/handoff_readback.txt
+	$(call run_stage,handoff_readback,{ $(PYTHON) scripts/handoff_readback.py $(HANDOFF_READBACK_ARGS) \
+	  --corners $(HANDOFF_CORNERS) --work $(HANDOFF_WORK)/readback --report $(REPORTS)/handoff_readback.txt || test $$? -eq 3; })
 	cp $(REPORTS)/handoff_readback.txt $@
 
 handoff-readback: $(HANDOFF_READBACK)
+	@tail -n 1 $< | grep -q '^handoff_readback: PASS' || { echo "handoff-readback: $(LEVEL): $$(tail -n 1 $<)"; exit 1; }
 
 # Each reading, fed a damaged copy of its view, must fail
 handoff-readback-selftest: $(HANDOFF_READBACK)

@@ -14,6 +14,8 @@ import subprocess
 import sys
 
 LEF_SESSION = "flow/common/handoff_readback_lef.tcl"
+# Exit status of a complete reading with findings, apart from 1 for a reading that could not finish
+FINDINGS_EXIT = 3
 TIMING_SESSION = "flow/common/handoff_readback_timing.tcl"
 GDS_READER = "scripts/handoff_readback_gds.py"
 READINGS = ("lef", "timing", "gds")
@@ -374,7 +376,7 @@ class Readback:
         print(text, end="")
         if args.report:
             args.report.write_text(text)
-        return 1 if self.findings else 0
+        return FINDINGS_EXIT if self.findings else 0
 
 
 def pairs(items):

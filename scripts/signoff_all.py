@@ -12,7 +12,8 @@ import time
 
 PARTITION = "beam_partition"
 TOP = "rossano_bf"
-HANDOFF = ["handoff", "handoff-check", "handoff-selftest", "handoff-readback", "handoff-readback-selftest"]
+# The read-back's verdict comes last, so that its selftest runs when the views have findings
+HANDOFF = ["handoff", "handoff-check", "handoff-selftest", "handoff-readback-selftest", "handoff-readback"]
 
 
 def steps():
