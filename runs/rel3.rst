@@ -168,6 +168,17 @@ failed. Because make stopped at the read-back, no ``manifest.csv`` was written
 in either hand-off folder. The views, netlists, SPEFs and SDCs were written and
 the SDC checks passed at both levels.
 
+The read-back now keeps its report when it finished with findings, so that
+the manifest lists it, and fails on the report's verdict afterwards
+(``a89e524``). ``make handoff handoff-check handoff-selftest
+handoff-readback-selftest handoff-readback`` of each level at ``a89e524``, on
+rel3's build, redid only the read-back, whose inputs had changed by its
+script, and wrote both manifests; every other hand-off file was up to date.
+The manifests name rel3's final layouts and checkout ``a89e524``. Both
+read-backs gave the findings above again, and both selftests caught all of
+their damaged views (11 of 11 cases at each level, the SDC check's three and
+the read-back's eight).
+
 Runs stopped on the way
 -----------------------
 
