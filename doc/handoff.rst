@@ -101,10 +101,10 @@ one session for each corner on that corner's SPEF.
   ones. The generator stops if the copy would still name the sign-off
   installation.
 
-The layouts built from commit ``c9258f2`` with their sign-off runs gave these
-arrivals (``build/LEVEL/handoff/LEVEL_clock_io.csv``). The port registers are
-those at the far end of each data port's worst path, the clock, reset and test
-control ports apart. Their mean is given for comparison only.
+The layouts of run ``rel3`` (commit ``997116a``) with their sign-off runs
+gave these arrivals (``build/LEVEL/handoff/LEVEL_clock_io.csv``). The port
+registers are those at the far end of each data port's worst path, the clock,
+reset and test control ports apart. Their mean is given for comparison only.
 
 .. list-table::
    :header-rows: 1
@@ -117,40 +117,40 @@ control ports apart. Their mean is given for comparison only.
      - Port registers, mean and range (ns)
    * - partition, slow
      - 6,531
-     - 1.7481
-     - 1.9321
-     - 1.8401
-     - 232, 1.855 (1.812 to 1.888)
+     - 1.7500
+     - 1.9342
+     - 1.8421
+     - 232, 1.854 (1.794 to 1.911)
    * - partition, typical
      - 6,531
-     - 1.1039
-     - 1.2201
-     - 1.1620
-     - 232, 1.172 (1.148 to 1.193)
+     - 1.0972
+     - 1.2127
+     - 1.1550
+     - 232, 1.159 (1.124 to 1.194)
    * - partition, fast
      - 6,531
-     - 0.7439
-     - 0.8223
-     - 0.7831
-     - 232, 0.793 (0.774 to 0.806)
+     - 0.7244
+     - 0.8007
+     - 0.7626
+     - 232, 0.764 (0.744 to 0.784)
    * - top, slow
      - 5,476
-     - 3.2249
-     - 3.5643
-     - 3.3946
-     - 719, 3.381 (3.278 to 3.467)
+     - 3.3043
+     - 3.6521
+     - 3.4782
+     - 719, 3.498 (3.426 to 3.611)
    * - top, typical
      - 5,476
-     - 2.0509
-     - 2.2667
-     - 2.1588
-     - 719, 2.147 (2.086 to 2.199)
+     - 2.0926
+     - 2.3128
+     - 2.2027
+     - 719, 2.210 (2.168 to 2.279)
    * - top, fast
      - 5,476
-     - 1.4114
-     - 1.5599
-     - 1.4857
-     - 719, 1.475 (1.435 to 1.500)
+     - 1.4343
+     - 1.5853
+     - 1.5098
+     - 719, 1.509 (1.475 to 1.550)
 
 Checking the constraints
 ------------------------
@@ -167,22 +167,26 @@ the level is listed but not counted, since nothing behind it can be timed. In
 the partition these are ``broadcast_in[63:60]``, which the receiver never
 captures, and ``test_mode``.
 
-Both levels passed in all nine modes and corners. No port differed by more
-than 0.1 ps. The worst hand-off port slacks in the functional mode were
-0.272 ns setup (slow) and 0.126 ns hold (fast) in the partition, and 0.545 ns
-setup (slow) and 0.064 ns hold (fast) at the top.
+In run ``rel3`` both levels passed in all nine modes and corners, and no port
+differed by more than 0.1 ps. The worst hand-off port slacks in the functional
+mode were 0.159 ns setup (slow, the recovery check of ``rst_n``) and 0.139 ns
+hold (fast) in the partition, and 0.705 ns setup (slow) and 0.075 ns hold
+(fast) at the top.
 
 ``make handoff-selftest`` feeds the check three damaged copies of the file
 (the slow arrival 10 ps later, a port that does not exist, the first timed
-output left unconstrained) and fails unless it catches each. All three were
-caught at both levels.
+output left unconstrained) and fails unless it catches each. On the layouts
+of run ``rel3`` all three were caught at both levels (run at commit
+``a89e524`` on rel3's build).
 
 Reading the views back
 ----------------------
 
 ``make handoff-readback`` reads every view back once, and ``make handoff``
-lists its report, ``LEVEL_readback.txt``, in the manifest. The target fails
-when a reading fails.
+lists its report, ``LEVEL_readback.txt``, in the manifest. A reading that
+finishes with findings keeps its report, so the manifest is written, and
+``make handoff-readback`` then fails on the report's verdict. A reading that
+cannot finish stops the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +220,12 @@ when a reading fails.
        DEF's die, a master that the DEF places has no shapes, or a master is
        placed a different number of times than the DEF's components give
 
-The views built from commit ``c9258f2`` read back without a finding
-(``build/LEVEL/handoff/LEVEL_readback.txt``):
+In run ``rel3`` the timing views failed their reading at both levels, as the
+first known weakness below describes, and every other reading passed. Make
+stopped there, before the report and ``manifest.csv`` reached the hand-off
+folders. At commit ``a89e524``, which keeps a report with findings, ``make
+handoff`` on rel3's build redid only the read-back, with the same findings,
+and wrote both files at both levels. The report gave:
 
 .. list-table::
    :header-rows: 1
@@ -233,21 +241,27 @@ The views built from commit ``c9258f2`` read back without a finding
        one power and one ground; pin shapes on Metal3 (112), Metal4 (73) and
        TopMetal2 (66); one obstruction on each of Metal1 to TopMetal2
    * - Netlist and SPEF
-     - 108,758 instances, 516 ports, 33,808 nets in each SPEF; every loaded
+     - 110,729 instances, 516 ports, 33,944 nets in each SPEF; every loaded
        driver annotated
-     - 129,277 instances, 185 ports, 34,884 nets in each SPEF; every loaded
+     - 129,544 instances, 185 ports, 34,576 nets in each SPEF; every loaded
        driver annotated
    * - SDC on the netlist, worst setup and hold (ns)
-     - slow 0.244 and 0.332, typical 1.271 and 0.198, fast 1.854 and 0.100
-     - slow 0.545 and 0.288, typical 1.609 and 0.145, fast 2.216 and 0.064
+     - slow 0.004 and 0.355, typical 1.115 and 0.206, fast 1.765 and 0.103
+     - slow 0.705 and 0.302, typical 1.726 and 0.160, fast 2.288 and 0.075
    * - Timing views with the SDC, worst setup and hold (ns)
-     - slow 0.087 and 0.249, typical 1.214 and 0.130, fast 1.815 and 0.055
-     - slow -0.132 and 0.085, typical 1.443 and 0.037, fast 2.109 and -0.002
+     - slow 0.006 and 0.430, typical 1.117 and 0.245, fast 1.767 and 0.141
+     - slow 0.706 and 0.303, typical 1.727 and 0.161, fast 2.288 and 0.075
    * - GDS
-     - top cell ``beam_partition`` on the die; 335 cells; 108,758 placed
-       cells of 62 masters, as in the DEF
-     - top cell ``rossano_bf`` on the die; 631 cells; 129,277 placed cells of
+     - top cell ``beam_partition`` on the die; 334 cells; 110,729 placed
+       cells of 60 masters, as in the DEF
+     - top cell ``rossano_bf`` on the die; 632 cells; 129,544 placed cells of
        62 masters, as in the DEF
+
+The partition's worst setup at the slow corner, on the netlist and in the view
+alike, is at ``scan_en``, which reaches the test enable of a clock gate. The
+file read without a mode leaves ``scan_en`` free at the functional period,
+while every mode holds it constant by case analysis. In the modes the
+partition's worst port is the recovery check of ``rst_n`` above.
 
 ``make handoff-readback-selftest`` feeds each reading a damaged copy of its
 view, at the slow corner for the timer, and fails unless each is caught: the
@@ -256,26 +270,68 @@ unknown cell, the SPEF without its last 20 nets, the SDC with a load on a port
 that does not exist, the timing view without the first output pin, the timing
 view with every table halved, and the GDS with a shape 10 um beyond the die.
 It also moves one component of a copy of the DEF by 1 um, which the
-comparison with the sign-off run's layout must find. All eight were caught at
-both levels.
+comparison with the sign-off run's layout must find. On the views of run
+``rel3`` all eight were caught at both levels (run at commit ``a89e524``).
 
 Known weaknesses
 ----------------
 
-* The timing views are pessimistic against the netlist. They are written from
-  the final database, which keeps the layout tool's own sign-off settings
-  (``tools/README.rst``), while the readings above and the chip's timer take
-  the netlist without them. Those settings, put on the partition's netlist in
-  a session of its own at the slow corner, took most of the gap at the one
-  output that was traced (1.006 ns of setup slack fell to 0.388 ns, against
-  0.262 ns in the view). With the same SDC and SPEF the views gave every
-  port between 0.11 and 0.74 ns less setup slack and between 0.04 and
-  0.66 ns less hold slack at the slow corner in the partition, and between
-  0.20 and 1.04 ns and 0.05 and 1.03 ns at the top. At the fast corner the
-  gaps were up to 0.28 and 0.23 ns in the partition and 0.27 and 0.34 ns at
-  the top. The top's views therefore show a setup miss of 0.132 ns at the slow
-  corner and a hold miss of 2 ps at the fast corner that the netlist does not
-  have. No view gave any port more slack than the netlist.
+* The timing views can give a port more slack than the netlist. They are
+  written with the layout tool's repair aim ended (the notes in ``tools/``,
+  section Timing views), so they time the layout as sign-off reads it. The
+  views of commit ``c9258f2`` were written with the aim kept and gave every
+  port 0.04 to 1.04 ns less slack than the netlist, with misses at the top
+  that the netlist did not have, and run ``rel3`` shows that pessimism gone
+  since the aim is ended. With the same SDC and SPEF, the read-back of run
+  ``rel3`` gave these gaps, view minus netlist, over every timed port:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level and corner
+       - Setup (ps)
+       - Hold (ps)
+       - Ports with more than 3 ps more slack in the view
+     * - partition, slow
+       - -7.5 to +4.4
+       - -9.0 to +3.6
+       - 7 inputs in setup (``broadcast_in`` and ``broadcast_pass_in``), 204
+         outputs in hold (``partial_out``, ``broadcast_pass_out``, part of
+         ``partial_pass_out`` and ``scan_out``)
+     * - partition, typical
+       - -5.3 to +2.6
+       - -4.7 to +2.8
+       - none
+     * - partition, fast
+       - -3.7 to +2.6
+       - -2.9 to +2.0
+       - none
+     * - top, slow
+       - -37.0 to +1.5
+       - -4.3 to +34.3
+       - 12 ``scan_in`` ports in hold
+     * - top, typical
+       - -31.7 to +1.2
+       - -1.4 to +28.3
+       - the same 12 in hold
+     * - top, fast
+       - -24.9 to +0.9
+       - -1.0 to +21.2
+       - the same 12 in hold
+
+  The 12 are ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[6]`` and
+  ``scan_in[8]`` to ``scan_in[15]``, which feed the partitions' chains. The
+  view moves their data later, by about 35 ps at ``scan_in[13]``, where the
+  netlist gives 1.094 ns of hold slack at the slow corner and 0.389 ns at the
+  fast one, and the view 1.129 and 0.411 ns. A likely cause is that the view
+  lumps the long wire from each of these ports to the partitions into the
+  pin's capacitance, so the input edge comes later. This was reasoned from
+  the figures and not traced with a path report. No other port of the top
+  gets more than 2.5 ps more slack from the view. The read-back's bar of
+  3 ps stays, so both levels' hand-off steps failed in run ``rel3`` and stay
+  listed as failed. If you time the block by its views, keep 40 ps of hold
+  margin at the top's ``scan_in`` ports, or time those ports on the netlist
+  and SPEF.
 * A timing view can't carry a path delay exception over exactly. The top's
   ``rst_n``, ``scan_en`` and ``test_mode`` are bounded by ``set_max_delay
   -ignore_clock_latency``, and their slacks are left out of the comparison
@@ -284,11 +340,12 @@ Known weaknesses
   controls free, so they give no separate shift or capture timing. They model
   the port paths only.
 * With clock reconvergence pessimism removal on, the committed reading gives
-  the outputs more setup and hold slack than the hand-off file, up to 0.09 ns
-  (slow), 0.08 ns (typical) and 0.03 ns (fast) in the partition and 0.22,
-  0.14 and 0.10 ns at the top. This is the credit for the clock path that the
-  launching register shares with the reference register. A neighbour shares
-  none of the level's tree, so the hand-off figures are the ones to rely on.
+  the outputs more setup and hold slack than the hand-off file. In run
+  ``rel3`` this was up to 0.12 ns (slow), 0.09 ns (typical) and 0.06 ns
+  (fast) in the partition and 0.18, 0.16 and 0.14 ns at the top. This is the
+  credit for the clock path that the launching register shares with the
+  reference register. A neighbour shares none of the level's tree, so the
+  hand-off figures are the ones to rely on.
 * The three SPEFs of a level hold the same values and differ only in their
   capacitance unit (1.12, 1 and 0.88 pF), so the resistance is the same at
   every corner.

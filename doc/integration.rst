@@ -25,11 +25,11 @@ Outline and pins
 .. image:: images/rossano_bf_final.png
    :width: 600
 
-The final layout of run ``top-h1``: the four partitions in the west, each with
+The final layout of run ``rel3``: the four partitions in the west, each with
 its four SRAMs in two rows, and the strip in the east with its three SRAMs at
 the north edge.
 
-The outline is a rectangle. Generated from the final DEF of run ``top-h1``:
+The outline is a rectangle. Generated from the final DEF of run ``rel3``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin outline
@@ -41,7 +41,7 @@ lobe output and the register port leave at the east edge near mid-height, and
 the clock and reset enter at the south-west corner. The scan ports of the
 partitions, ``scan_en`` and ``test_mode`` stand at the foot of the vertical
 channel between the partitions, and the top's own two chains under the strip.
-Generated from the final DEF of run ``top-h1``:
+Generated from the final DEF of run ``rel3``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin signal pins
@@ -92,7 +92,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other domain. The
 SRAMs' array supply is joined to ``VDD`` inside the block. Both pins are sets
 of horizontal TopMetal2 stripes from the west edge to the east edge, in VDD
 and VSS pairs, with one pair in the horizontal channel between the partition
-rows. Generated from the final DEF of run ``top-h1``:
+rows. Generated from the final DEF of run ``rel3``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin supply pins
@@ -116,8 +116,8 @@ and counts against your share. Feed the stripes from both ends.
 
 The specification allows a static drop of 3% on each rail, and the levels'
 drops add. The design plan shares it out as 1.5% in the partition and 1.5% in
-the top. Runs ``l3-aim`` and ``top-h1``, at the typical corner (1.20 V, 25 C)
-with the power of the functional workload:
+the top. Run ``rel3`` (commit ``997116a``) gave these drops at the typical
+corner (1.20 V, 25 C) with the power of the functional workload:
 
 .. list-table::
    :header-rows: 1
@@ -129,25 +129,26 @@ with the power of the functional workload:
      - Run
    * - ``beam_partition``
      - 1.5%
-     - 0.04%
-     - 31.45 mW
-     - ``l3-aim``
+     - 0.075% (VSS)
+     - 33.27 mW
+     - ``rel3``
    * - ``rossano_bf``, its own grid
      - 1.5%
-     - 0.105%
-     - 165.3 mW with the four partitions
-     - ``top-h1``
+     - 0.102% (VDD)
+     - 173.0 mW with the four partitions
+     - ``rel3``
    * - Both levels
      - 3%
-     - 0.145%
+     - 0.177%
      -
-     -
+     - ``rel3``
 
 On the plan's shares the two levels hold the whole 3%, so nothing is left for
-the chip's grid. On the measured drops, 2.855% of each rail is left, about
-34 mV of the typical corner's 1.20 V. Keep the drop of your grid, up to and
-along the block's stripes, within that figure. A later run that raises either
-level's drop lowers it by as much.
+the chip's grid. On the measured drops, 2.823% of each rail is left, about
+33.9 mV of the typical corner's 1.20 V. The sum takes each level's worse
+rail, so it is an upper bound for either rail. Keep the drop of your grid, up
+to and along the block's stripes, within that figure. A later run that raises
+either level's drop lowers it by as much.
 
 Clocking
 --------
@@ -166,7 +167,7 @@ registers, not from the edge at the ``clk`` pin. The hand-off SDC gives that
 arrival as the source latency of a virtual clock, ``clk_io``, with the period
 and uncertainty of ``clk``, an early and a late value at each corner. The
 arrivals and the block's insertion delay, measured on the final layout of run
-``top-h1`` with the flow's nominal extraction at every corner:
+``rel3`` with each corner's sign-off extraction of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +178,20 @@ arrivals and the block's insertion delay, measured on the final layout of run
      - Mean (ns)
      - All registers of both levels, earliest to latest (ns)
    * - slow (1.08 V, 125 C)
-     - 3.3145
-     - 3.6634
-     - 3.4889
-     - 3.291 to 3.626
+     - 3.3043
+     - 3.6521
+     - 3.4782
+     - 3.301 to 3.611
    * - typical (1.20 V, 25 C)
-     - 2.1117
-     - 2.3340
-     - 2.2229
-     - 2.088 to 2.311
+     - 2.0926
+     - 2.3128
+     - 2.2027
+     - 2.077 to 2.280
    * - fast (1.32 V, -40 C)
-     - 1.4532
-     - 1.6062
-     - 1.5297
-     - 1.433 to 1.580
+     - 1.4343
+     - 1.5853
+     - 1.5098
+     - 1.404 to 1.571
 
 The early and late values carry the 5% derates, which the chip's timer does
 not apply to a latency. Their midpoint is the mean arrival. Time the block's
@@ -306,8 +307,8 @@ Test
 
 Every flop is a scan flop. The 18 chains shift together from ``scan_in[k]`` to
 ``scan_out[k]``: ports 4p + j are chain j of partition ``u_part<p>``, and
-ports 16 and 17 are the top's own chains. The chain lengths of run
-``netlist-checks``, traced on the final netlists of both levels:
+ports 16 and 17 are the top's own chains. The chain lengths of run ``rel3``,
+traced on the final netlists of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +392,11 @@ Hand-off views
 ``make handoff LEVEL=rossano_bf`` writes the views of the top's final layout to
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those
 of the partition to ``build/beam_partition/handoff/``. ``manifest.csv`` in each
-folder lists every file with its size, SHA-256, source and run. The hand-off
-views document describes how each is made.
+folder lists every file with its size, SHA-256, source and run. The
+manifests of release 1.0 name the final layouts of run ``rel3``. Both hand-off
+SDCs passed their check, and the timing views failed their read-back by a few
+picoseconds, as the table below gives. The hand-off views document describes
+how each is made.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +427,16 @@ views document describes how each is made.
        corner's own extraction from sign-off: maximum RC (nominal x 1.12) at
        the slow corner, the typical extraction, and minimum RC (nominal
        x 0.88) at the fast corner. The constraints are the hand-off SDC,
-       read without a mode and without input drivers.
-     - They model the port paths only. Being read without a mode, at the
+       read without a mode and without input drivers. They are written with
+       the layout tool's repair aim ended, so they time the layout as
+       sign-off reads it.
+     - In run ``rel3`` the views gave 12 of the ``scan_in`` ports that feed
+       the partitions' chains up to 34 ps more hold slack than the netlist
+       (``scan_in[13]``, 1.129 against 1.094 ns at the slow corner and 0.411
+       against 0.389 ns at the fast one), and no other port more than 2.5 ps.
+       Keep 40 ps of hold margin at ``scan_in`` when you time the block by
+       its views, or time those ports on the netlist and SPEF. The views
+       model the port paths only. Being read without a mode, at the
        functional period with ``scan_en`` and ``test_mode`` free, they give
        no separate shift or capture timing. The input transition is the
        chip's.
@@ -440,7 +452,7 @@ views document describes how each is made.
        timing view was written on. The partition's SPEF of each corner comes
        with the partition's views, and is read once for each instance.
      - They hold the block's own wires only. Flat timing of both levels in
-       run ``top-h1`` read the flow's nominal extraction at every corner.
+       run ``rel3`` read each corner's sign-off SPEF of both levels.
    * - Constraints
      - ``rossano_bf.sdc``, ``rossano_bf_clock_io.csv``,
        ``rossano_bf_sdc_check.txt``
@@ -449,16 +461,19 @@ views document describes how each is made.
        before you read it. It is checked against the committed constraints
        in every mode and corner.
      - With clock reconvergence pessimism removal on, the committed reading
-       gives the outputs up to 0.23 ns more slack at the slow corner (run
-       ``top-h1``), because a neighbour shares none of the block's tree. The
-       hand-off figures are the ones to rely on.
+       gives the outputs up to 0.18 ns more slack at the slow corner (run
+       ``rel3``). The hand-off figures are the ones to rely on, because a
+       neighbour shares none of the block's tree.
    * - Partition constraints
-     - ``beam_partition.sdc``
-     - The partition's hand-off constraints where
-       ``constraints/beam_partition_handoff.sdc`` exists, made as the top's,
-       and otherwise its committed SDC
-     - The committed SDC sets its port delays with ``at_mean_arrival``, a
-       procedure of the sign-off installation, and reads nowhere else.
+     - ``beam_partition.sdc``, ``beam_partition_clock_io.csv``,
+       ``beam_partition_sdc_check.txt``
+     - ``constraints/beam_partition_handoff.sdc`` with the committed port
+       constraints copied in, stated against ``clk_io`` with the arrival of
+       each corner measured on the partition's final layout. It is checked
+       against the committed SDC in every mode and corner, as the top's is.
+     - With clock reconvergence pessimism removal on, the committed reading
+       gives the outputs up to 0.12 ns more slack at the slow corner (run
+       ``rel3``).
 
 Not established
 ---------------
