@@ -199,11 +199,21 @@ DRC the detailed router's count.
      - 0
      - 629,205
      - 35,150
+   * - ``rel4``
+     - as ``rel3``, on the release commit; release run
+     - +0.704
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 629,205
+     - 35,150
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
 whole runs from an empty build of this round, with records of their own;
-``rel3`` is the release run of release 1.0. The top's rows give its own
+``rel3`` gave release 1.0 its figures, and ``rel4`` ran the release commit
+whole again with the same result. The top's rows give its own
 figures, with the partition's in ``runs/rel3.rst``.
 
 ``top-place`` held the broadcast launch registers in a band on the strip's
