@@ -93,8 +93,10 @@ export SCAN_BAND := 30
 export SYNCHRONIZER_FIRST_STAGES := u_reset_sync.stage1*
 
 # Placement
-# The top's port buffers stay where the placer puts them, by their logic
-export PORT_BUFFERS_AT_PINS := 0
+# Each port's buffer stands beside its pin, as in the partition. Placed by its logic, the buffer left
+# the long wire to the partitions on the port's own net, which a timing view lumps into the pin's
+# capacitance: the views then gave 12 scan_in ports up to 34 ps more hold slack than the netlist.
+export PORT_BUFFERS_AT_PINS := 1
 export PLACE_DENSITY := 0.55
 # The PDM input register stands at the north edge, in the free column beside the coefficient SRAM.
 # The broadcast launch registers are left to the placer. Held in a band on the centre line, they
