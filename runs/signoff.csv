@@ -13,16 +13,16 @@ beam_partition,synth_cells,20389
 beam_partition,timed_endpoints,64683
 beam_partition,wire_length_um,2.03758e+06
 rossano_bf,bench_sample_cycles,2880
-rossano_bf,cell_area_um2,629205
+rossano_bf,cell_area_um2,633055
 rossano_bf,core_area_um2,9.95115e+06
 rossano_bf,die_area_um2,9.99886e+06
 rossano_bf,excepted_endpoints,13018
 rossano_bf,exceptions,8
-rossano_bf,hold_slack_ns,0.096422
+rossano_bf,hold_slack_ns,0.110167
 rossano_bf,max_delays_ns,20
 rossano_bf,period_ns,7.2338
-rossano_bf,power_mw,173.018
-rossano_bf,setup_slack_ns,0.704286
+rossano_bf,power_mw,173.061
+rossano_bf,setup_slack_ns,0.551929
 rossano_bf,synth_cells,25213
 rossano_bf,timed_endpoints,45126
-rossano_bf,wire_length_um,2.51618e+06
+rossano_bf,wire_length_um,2.50467e+06
