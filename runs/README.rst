@@ -208,13 +208,33 @@ DRC the detailed router's count.
      - 0
      - 629,205
      - 35,150
+   * - ``top-pb1``
+     - GDS, top OPEN (mutants, figures moved); port buffers at the pins, trial
+     - +0.552
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 633,055
+     - 35,646
+   * - ``rel5``
+     - GDS, partition PASS, top OPEN (mutants); release run of release 1.1
+     - +0.552
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 633,055
+     - 35,646
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
 whole runs from an empty build of this round, with records of their own;
 ``rel3`` gave release 1.0 its figures, and ``rel4`` ran the release commit
-whole again with the same result. The top's rows give its own
-figures, with the partition's in ``runs/rel3.rst``.
+whole again with the same result. ``top-pb1`` tried the top's port buffers
+beside their pins, and ``rel5``, the whole run with them, gave release 1.1 its
+figures. The top's rows give its own figures, with the partition's in
+``runs/rel3.rst`` and ``runs/rel5.rst``.
 
 ``top-place`` held the broadcast launch registers in a band on the strip's
 centre line. ``top-lane`` dropped that band, kept a lane free of cells along

@@ -623,8 +623,9 @@ Release run
 The release run ``rel3`` (commit ``997116a``) ran the same count inside
 ``make signoff``, on layouts with the partition's boundary conditions, the
 partial stations' own clock branch and the partition's views written as
-sign-off reads the layout. ``doc/generated/cell_causes.rst`` now holds its
-tables.
+sign-off reads the layout. Run ``rel5`` (commit ``cd5a01a``) ran it again
+with the top's port buffers beside their pins, on the same partition layout.
+``doc/generated/cell_causes.rst`` now holds rel5's tables.
 
 .. list-table::
    :header-rows: 1
@@ -632,32 +633,39 @@ tables.
    * - Level
      - Copies
      - Synthesis
-     - Placed, without fill, tap and decap
-     - Placed, with fill, tap and decap
-     - Crosstalk buffers placed, at least
+     - Placed, without fill, tap and decap, ``rel3``
+     - Placed, without fill, tap and decap, ``rel5``
+     - Crosstalk buffers placed, at least, ``rel3``
+     - Crosstalk buffers placed, at least, ``rel5``
    * - beam_partition
      - 4
      - 20,389
      - 33,453
-     - 110,725
+     - 33,453
+     - 415
      - 415
    * - rossano_bf
      - 1
      - 25,213
      - 35,150
-     - 129,537
+     - 35,646
      - 1,021
+     - 883
    * - Whole design
      -
      - 106,769
      - 168,962
-     - 572,437
+     - 169,458
      - 2,681
+     - 2,543
 
-The whole design places 2.04 times the specification's estimate. The
-partition grew by 3,352 placed cells against the baseline. The boundary
+The whole design places 2.04 times the specification's estimate in both runs.
+The partition grew by 3,352 placed cells against the baseline. The boundary
 conditions (port loads and drivers, and the port buffers beside the pins) came
-between the two runs, and the growth was not split by cause between them.
+between the two runs, and the growth was not split by cause between them. In
+rel5 the top places 496 more cells than in rel3, of which the hold repair
+accounts for 19 (923 against 904 hold buffers); the rest was not split by
+cause.
 
 On the layouts of ``rel1`` the count failed four of its checks, where the
 layout tool's lines leave part of a repair uncounted. A probe counted the

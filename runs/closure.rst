@@ -214,4 +214,9 @@ exceptions table had no run name, and the cell count by cause met tool lines
 that leave part of a repair uncounted. ``rel3`` (commit ``997116a``), with all
 three fixed and the top's new figures recorded, passed 15 of 17 steps: the top
 is OPEN on the mutants alone, and the read-back of the hand-off views fails its
-bar of 3 ps. ``runs/rel1.rst`` and ``runs/rel3.rst`` record both.
+bar of 3 ps. ``runs/rel1.rst`` and ``runs/rel3.rst`` record both. With the
+top's port buffers beside their pins, the top's views passed their read-back
+(trial ``top-pb1``), and ``rel5`` (commit ``cd5a01a``) passed 15 of 17 steps
+again: the top is OPEN on the mutants alone, and only the partition's
+read-back fails, by 4.4 ps at the slow corner, which ``signoff/pending`` now
+lists (``runs/top-pb1.rst`` and ``runs/rel5.rst``).
