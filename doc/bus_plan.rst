@@ -61,7 +61,7 @@ Latency
 
 Measured by the bus latency test (``tests/bus_latency``) with a marked table
 read answer and a sample start, on the RTL and on the final netlists of both
-levels (run ``rel3``, ``make netlist-checks``). Both give the figures below.
+levels (run ``rel5``, ``make netlist-checks``). Both give the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ levels (run ``rel3``, ``make netlist-checks``). Both give the figures below.
 Flat timing
 -----------
 
-The figures below come from flat timing of the release run ``rel3`` (``make
+The figures below come from flat timing of the release run ``rel5`` (``make
 flat-timing flat-buses LEVEL=rossano_bf``): both levels' final netlists, each
 level's sign-off extraction of the corner (maximum RC at the slow corner,
 minimum RC at the fast one), every mode, one corner a session. Each row takes
@@ -100,16 +100,17 @@ without delays, so these figures carry the timing of every bus.
 
 .. include:: generated/flat_buses.rst
 
-Every segment has over 4.3 ns of setup slack at the slow corner and over
-0.16 ns of hold slack at the fast corner. The tightest hold is on the
-broadcasts from the alignment stations into the east partitions, whose
-stations sit beside the strip's west edge.
+Every segment has over 4.4 ns of setup slack at the slow corner and over
+0.18 ns of hold slack at the fast corner. The tightest hold is on the
+broadcast from the north alignment station into ``u_part1``, whose station
+sits beside the strip's west edge. The partials out of the east partitions
+follow it.
 
 Repeaters and hold buffers
 --------------------------
 
 ``scripts/top_bus_buffers.py`` counts the top's cells on each bus segment in
-the final DEF of ``rel3``, and those among them that hold repair added. No
+the final DEF of ``rel5``, and those among them that hold repair added. No
 segment between two partitions has one, since the wire crosses only the 40 um
 channel, and the western partitions' pins are unbuffered at the top.
 
@@ -122,15 +123,15 @@ channel, and the western partitions' pins are unbuffered at the top.
      - Buffers
      - Of them for hold
    * - ``u_part1/partial_out`` to the alignment station
-     - 47 of 104
+     - 79 of 104
      - 4
-     - 89
-     - 89
+     - 142
+     - 142
    * - ``u_part2/partial_out`` to the alignment station
-     - 32 of 104
+     - 76 of 104
      - 4
-     - 66
-     - 66
+     - 133
+     - 133
    * - Alignment station to ``u_part1/broadcast_in``
      - 10 of 64
      - 1
@@ -142,14 +143,14 @@ channel, and the western partitions' pins are unbuffered at the top.
      - 6
      - 0
    * - Strip station to ``u_part1/broadcast_pass_in``
-     - 1 of 64
+     - 2 of 64
      - 1
-     - 1
+     - 2
      - 0
    * - Strip station to ``u_part2/broadcast_pass_in``
      - 7 of 64
-     - 1
-     - 7
+     - 2
+     - 8
      - 0
    * - Every other segment
      - none
@@ -172,11 +173,14 @@ The partition's port groups got loads and drivers derived from the top's
 extraction (``doc/constraints.rst``, section Partition boundary conditions),
 with its port buffers beside their pins. The partial stations got their own
 clock branch with a lead of 0.15 ns. And the partition's timing views are now
-written as sign-off reads the layout (``runs/rel1.rst``). The table gives the
+written as sign-off reads the layout (``runs/rel1.rst``). Run ``rel5``
+differs from ``rel3`` in the top's layout alone, whose port buffers now stand
+beside their pins, and has the same partition layout. The table gives the
 top's buffers on each segment (hold buffers in brackets where counted) and
 the largest transition at the slow corner. The ``top-h1`` transitions are the
 largest at any load of the bus nets on the flow's nominal extraction, and the
-``rel3`` ones those at the receiving pins on the maximum-RC extraction.
+``rel3`` and ``rel5`` ones those at the receiving pins on the maximum-RC
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -185,97 +189,125 @@ largest at any load of the bus nets on the flow's nominal extraction, and the
      - Buffers, ``top-h1``
      - Buffers, ``rel1``
      - Buffers, ``rel3``
+     - Buffers, ``rel5``
      - Transition, ``top-h1`` (ns)
      - Transition, ``rel3`` (ns)
+     - Transition, ``rel5`` (ns)
    * - ``u_part1/partial_out`` to the alignment station
      - 111
      - 191 (191)
      - 89 (89)
+     - 142 (142)
      - 0.515
      - 0.568
+     - 0.529
    * - ``u_part2/partial_out`` to the alignment station
      - 37
      - 200 (200)
      - 66 (66)
+     - 133 (133)
      - 0.606
      - 0.602
+     - 0.702
    * - ``u_part0/partial_out`` to ``u_part1/partial_pass_in``
+     - none
      - none
      - none
      - none
      - 0.533
      - 0.091
+     - 0.091
    * - ``u_part3/partial_out`` to ``u_part2/partial_pass_in``
+     - none
      - none
      - none
      - none
      - 0.540
      - 0.102
+     - 0.102
    * - ``u_part1/partial_pass_out`` to the strip station
      - 52
      - 56 (56)
      - none
+     - none
      - 0.402
      - 0.352
+     - 0.371
    * - ``u_part2/partial_pass_out`` to the strip station
      - 14
      - 42 (42)
      - none
+     - none
      - 0.393
      - 0.544
+     - 0.450
    * - Alignment station to ``u_part1/broadcast_in``
      - 4
      - 19 (0)
      - 10 (0)
+     - 10 (0)
      - 0.942
      - 0.463
+     - 0.481
    * - Alignment station to ``u_part2/broadcast_in``
      - 2
      - 6 (0)
      - 6 (0)
+     - 6 (0)
      - 0.945
      - 0.482
+     - 0.438
    * - Strip station to ``u_part1/broadcast_pass_in``
      - 16
      - 5 (0)
      - 1 (0)
+     - 2 (0)
      - 1.122
      - 0.604
+     - 0.590
    * - Strip station to ``u_part2/broadcast_pass_in``
      - 15
      - 8 (0)
      - 7 (0)
+     - 8 (0)
      - 1.159
      - 0.440
+     - 0.449
    * - ``u_part1/broadcast_pass_out`` to ``u_part0/broadcast_in``
+     - none
      - none
      - none
      - none
      - 0.981
      - 0.206
+     - 0.206
    * - ``u_part2/broadcast_pass_out`` to ``u_part3/broadcast_in``
+     - none
      - none
      - none
      - none
      - 0.972
      - 0.206
+     - 0.202
 
-The broadcasts' transitions fell to half or less, since the partition's pass
-drivers and the strip's stations are now sized for the top's wire. Run
-``so-r2`` (commit c9258f2, before the partition's input loads were raised)
-put no hold buffer on any partial segment and 32 and 1 on the two broadcasts
-into ``u_part2`` and ``u_part1``. With the raised loads the partial hold
-buffers came back in ``rel1``, on views that read the partition's boundary
-0.1 to 0.7 ns pessimistically, and fell to 89 north and 66 south in ``rel3``.
-The cause of the difference between ``so-r2`` and ``rel3`` on the partials
-was not traced. With the buffers in, flat hold on these segments is +0.251
-and +0.268 ns at the fast corner.
+The broadcasts' transitions fell to about half of those of ``top-h1`` or
+less, since the partition's pass drivers and the strip's stations are now
+sized for the top's wire. Run ``so-r2`` (commit c9258f2, before the
+partition's input loads were raised) put no hold buffer on any partial
+segment and 32 and 1 on the two broadcasts into ``u_part2`` and ``u_part1``.
+With the raised loads the partial hold buffers came back in ``rel1``, on
+views that read the partition's boundary 0.1 to 0.7 ns pessimistically, fell
+to 89 north and 66 south in ``rel3``, and rose to 142 north and 133 south in
+``rel5``, on the same partition layout. Neither the difference from
+``so-r2`` nor the rise from ``rel3`` to ``rel5`` on the partials has been
+traced. With the buffers in, flat hold on these segments in
+``rel5`` is +0.204 and +0.215 ns at the fast corner.
 
 Tracks
 ------
 
 The table below sets the bits of each bus segment against the routing tracks
-that cross it in the final layout of run ``rel3``. Each segment is a line
+that cross it in the final layout of run ``rel5``. Each segment is a line
 across the buses' path, and a bit crosses it when the register or partition
 pin that launches it and the one that captures it lie on opposite sides.
 Tracks are those of each layer whose preferred direction crosses the line
@@ -289,7 +321,7 @@ copies of the layout.
 .. code-block:: text
 
    python3 scripts/bus_tracks.py --def build/rossano_bf/final.def \
-       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run rel3 --out doc/generated/bus_tracks.rst
+       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run rel5 --out doc/generated/bus_tracks.rst
 
 .. include:: generated/bus_tracks.rst
 
@@ -300,8 +332,8 @@ the Metal3 tracks, which is 98% of the half that global route may use. At
 global route of the first top placement (``top-place``) this edge overflowed
 at 67 gcells. The 30 um lane free of cells along the edge now lets the wires
 spread over Metal3 and Metal5, and at the station band's west edge they take
-20 to 21% and 11 to 13% of those layers. The vertical channel carries its 168 bits
-straight across on Metal3, at 30 to 34% use.
+20% and 12 to 13% of those layers. The vertical channel carries its 168 bits
+straight across on Metal3, at 29 to 34% use.
 
 The partials of partitions 1 and 2, and that of partition 3 on its way through
 partition 2, carry 98 of their 104 bits into the strip. The combiner takes the

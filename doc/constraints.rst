@@ -343,7 +343,12 @@ unused and its pass inputs tied low, so the eastern column sets those groups.
      - 0.127
 
 The nominal figures come from a trial build of both levels with the port
-buffers beside the pins. The output loads were first read with the
+buffers beside the pins. On the sign-off extraction of the top of commit
+``c9258f2``, four input groups' nets exceeded these loads
+(``broadcast_pass_in`` 0.123 pF, ``partial_pass_in`` 0.027 pF, ``scan_en``
+0.154 pF and ``test_mode`` 0.108 pF), so their loads were raised to about 30%
+over those nets. The committed SDC therefore holds 0.160, 0.035, 0.200 and
+0.140 pF for these four groups, and the values above for the rest. The output loads were first read with the
 partition's own pin capacitance included, which the timing view gives an
 output that also feeds the partition's logic, so ``partial_pass_out`` keeps
 the larger value of that reading (0.174 pF). The check on the sign-off
@@ -460,7 +465,7 @@ exceptions and counts twice, so the top's figure is 2 x (3 + 3,253 + 3,253) =
 13,018 with 6,509 distinct endpoints. The script counts the same way and fails
 if its count of excepted or of timed endpoints differs from the report of the
 level's sign-off run, or if that run judged another layout. The tables below
-come from the layouts of the release run ``rel3`` (commit ``997116a``), and
+come from the layouts of the release run ``rel5`` (commit ``cd5a01a``), and
 both counts at both levels equal that run's.
 
 .. include:: generated/exceptions.rst
@@ -533,32 +538,35 @@ modes at the slow corner.
      - +0.121 ns
      - 45,126
      - 13,018
-   * - ``rel3``
+   * - ``rel5``
      - Partition, sign-off
      - SIGNOFF PASS
      - +0.159 ns
      - +0.103 ns
      - 64,683
      - 0
-   * - ``rel3``
+   * - ``rel5``
      - Top, sign-off
      - SIGNOFF OPEN, on the mutants alone
-     - +0.704 ns
-     - +0.096 ns
+     - +0.552 ns
+     - +0.110 ns
      - 45,126
      - 13,018
-   * - ``rel3``
+   * - ``rel5``
      - Top and partitions flat, each corner's sign-off extraction
      - no failing endpoint in any mode or corner
      - +0.537 ns
-     - +0.096 ns
+     - +0.103 ns
      -
      -
 
-The release run ``rel3`` has the partition's boundary conditions of the
+The release run ``rel5`` has the partition's boundary conditions of the
 section above, with the input loads raised after the boundary check of
-``c9258f2`` (``runs/closure.rst``). The partition's worst setup there is the
-``rst_n`` recovery path. The endpoint classes in the section on exceptions
-come from its layouts. The port budgets above are
+``c9258f2`` (``runs/closure.rst``). Its boundary check on the top's
+extraction at the slow corner passed every group, with the least margin at
+``broadcast_pass_out`` (a load of 0.035 pF against the top's worst net of
+0.0309 pF) and ``partial_out`` (0.115 pF against 0.1099 pF). The partition's
+worst setup there is the ``rst_n`` recovery path. The endpoint classes in the
+section on exceptions come from its layouts. The port budgets above are
 budgets, derived before any layout existed, while the slacks in this table are
 measured.

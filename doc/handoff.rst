@@ -101,7 +101,7 @@ one session for each corner on that corner's SPEF.
   ones. The generator stops if the copy would still name the sign-off
   installation.
 
-The layouts of run ``rel3`` (commit ``997116a``) with their sign-off runs
+The layouts of run ``rel5`` (commit ``cd5a01a``) with their sign-off runs
 gave these arrivals (``build/LEVEL/handoff/LEVEL_clock_io.csv``). The port
 registers are those at the far end of each data port's worst path, the clock,
 reset and test control ports apart. Their mean is given for comparison only.
@@ -135,22 +135,22 @@ reset and test control ports apart. Their mean is given for comparison only.
      - 232, 0.764 (0.744 to 0.784)
    * - top, slow
      - 5,476
-     - 3.3043
-     - 3.6521
-     - 3.4782
-     - 719, 3.498 (3.426 to 3.611)
+     - 3.3848
+     - 3.7411
+     - 3.5629
+     - 719, 3.566 (3.491 to 3.656)
    * - top, typical
      - 5,476
-     - 2.0926
-     - 2.3128
-     - 2.2027
-     - 719, 2.210 (2.168 to 2.279)
+     - 2.1447
+     - 2.3705
+     - 2.2576
+     - 719, 2.246 (2.198 to 2.301)
    * - top, fast
      - 5,476
-     - 1.4343
-     - 1.5853
-     - 1.5098
-     - 719, 1.509 (1.475 to 1.550)
+     - 1.4690
+     - 1.6236
+     - 1.5463
+     - 719, 1.531 (1.493 to 1.560)
 
 Checking the constraints
 ------------------------
@@ -167,17 +167,16 @@ the level is listed but not counted, since nothing behind it can be timed. In
 the partition these are ``broadcast_in[63:60]``, which the receiver never
 captures, and ``test_mode``.
 
-In run ``rel3`` both levels passed in all nine modes and corners, and no port
+In run ``rel5`` both levels passed in all nine modes and corners, and no port
 differed by more than 0.1 ps. The worst hand-off port slacks in the functional
 mode were 0.159 ns setup (slow, the recovery check of ``rst_n``) and 0.139 ns
-hold (fast) in the partition, and 0.705 ns setup (slow) and 0.075 ns hold
+hold (fast) in the partition, and 0.552 ns setup (slow) and 0.062 ns hold
 (fast) at the top.
 
 ``make handoff-selftest`` feeds the check three damaged copies of the file
 (the slow arrival 10 ps later, a port that does not exist, the first timed
 output left unconstrained) and fails unless it catches each. On the layouts
-of run ``rel3`` all three were caught at both levels (run at commit
-``a89e524`` on rel3's build).
+of run ``rel5`` all three were caught at both levels.
 
 Reading the views back
 ----------------------
@@ -220,12 +219,11 @@ cannot finish stops the hand-off.
        DEF's die, a master that the DEF places has no shapes, or a master is
        placed a different number of times than the DEF's components give
 
-In run ``rel3`` the timing views failed their reading at both levels, as the
-first known weakness below describes, and every other reading passed. Make
-stopped there, before the report and ``manifest.csv`` reached the hand-off
-folders. At commit ``a89e524``, which keeps a report with findings, ``make
-handoff`` on rel3's build redid only the read-back, with the same findings,
-and wrote both files at both levels. The report gave:
+In run ``rel5`` the partition's timing view failed its reading at the slow
+corner, as the first known weakness below describes, and every other reading
+passed at both levels, the top's timing views included. The report and
+``manifest.csv`` reached both hand-off folders, and the manifests name the
+final layouts of run ``rel5`` at checkout ``cd5a01a``. The report gave:
 
 .. list-table::
    :header-rows: 1
@@ -243,19 +241,19 @@ and wrote both files at both levels. The report gave:
    * - Netlist and SPEF
      - 110,729 instances, 516 ports, 33,944 nets in each SPEF; every loaded
        driver annotated
-     - 129,544 instances, 185 ports, 34,576 nets in each SPEF; every loaded
+     - 129,880 instances, 185 ports, 35,071 nets in each SPEF; every loaded
        driver annotated
    * - SDC on the netlist, worst setup and hold (ns)
      - slow 0.004 and 0.355, typical 1.115 and 0.206, fast 1.765 and 0.103
-     - slow 0.705 and 0.302, typical 1.726 and 0.160, fast 2.288 and 0.075
+     - slow 0.552 and 0.275, typical 1.606 and 0.144, fast 2.219 and 0.062
    * - Timing views with the SDC, worst setup and hold (ns)
      - slow 0.006 and 0.430, typical 1.117 and 0.245, fast 1.767 and 0.141
-     - slow 0.706 and 0.303, typical 1.727 and 0.161, fast 2.288 and 0.075
+     - slow 0.553 and 0.275, typical 1.607 and 0.144, fast 2.220 and 0.062
    * - GDS
      - top cell ``beam_partition`` on the die; 334 cells; 110,729 placed
        cells of 60 masters, as in the DEF
-     - top cell ``rossano_bf`` on the die; 632 cells; 129,544 placed cells of
-       62 masters, as in the DEF
+     - top cell ``rossano_bf`` on the die; 631 cells; 129,880 placed cells of
+       61 masters, as in the DEF
 
 The partition's worst setup at the slow corner, on the netlist and in the view
 alike, is at ``scan_en``, which reaches the test enable of a clock gate. The
@@ -271,7 +269,7 @@ that does not exist, the timing view without the first output pin, the timing
 view with every table halved, and the GDS with a shape 10 um beyond the die.
 It also moves one component of a copy of the DEF by 1 um, which the
 comparison with the sign-off run's layout must find. On the views of run
-``rel3`` all eight were caught at both levels (run at commit ``a89e524``).
+``rel5`` all eight were caught at both levels.
 
 Known weaknesses
 ----------------
@@ -281,9 +279,9 @@ Known weaknesses
   section Timing views), so they time the layout as sign-off reads it. The
   views of commit ``c9258f2`` were written with the aim kept and gave every
   port 0.04 to 1.04 ns less slack than the netlist, with misses at the top
-  that the netlist did not have, and run ``rel3`` shows that pessimism gone
+  that the netlist did not have, and run ``rel5`` shows that pessimism gone
   since the aim is ended. With the same SDC and SPEF, the read-back of run
-  ``rel3`` gave these gaps, view minus netlist, over every timed port:
+  ``rel5`` gave these gaps, view minus netlist, over every timed port:
 
   .. list-table::
      :header-rows: 1
@@ -307,31 +305,33 @@ Known weaknesses
        - -2.9 to +2.0
        - none
      * - top, slow
-       - -37.0 to +1.5
-       - -4.3 to +34.3
-       - 12 ``scan_in`` ports in hold
+       - -10.4 to +1.6
+       - -4.4 to +2.1
+       - none
      * - top, typical
-       - -31.7 to +1.2
-       - -1.4 to +28.3
-       - the same 12 in hold
+       - -5.9 to +1.3
+       - -1.4 to +1.5
+       - none
      * - top, fast
-       - -24.9 to +0.9
-       - -1.0 to +21.2
-       - the same 12 in hold
+       - -2.8 to +1.0
+       - -1.1 to +1.1
+       - none
 
-  The 12 are ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[6]`` and
-  ``scan_in[8]`` to ``scan_in[15]``, which feed the partitions' chains. The
-  view moves their data later, by about 35 ps at ``scan_in[13]``, where the
-  netlist gives 1.094 ns of hold slack at the slow corner and 0.389 ns at the
-  fast one, and the view 1.129 and 0.411 ns. A likely cause is that the view
-  lumps the long wire from each of these ports to the partitions into the
-  pin's capacitance, so the input edge comes later. This was reasoned from
-  the figures and not traced with a path report. No other port of the top
-  gets more than 2.5 ps more slack from the view. The read-back's bar of
-  3 ps stays, so both levels' hand-off steps failed in run ``rel3`` and stay
-  listed as failed. If you time the block by its views, keep 40 ps of hold
-  margin at the top's ``scan_in`` ports, or time those ports on the netlist
-  and SPEF.
+  Path reports at ``broadcast_pass_in[41]`` and ``partial_pass_out[6]``,
+  taken in run ``top-pb1`` on the same partition layout, trace the
+  partition's gaps to two causes. The view lumps the clock pin's net into
+  the pin, so it takes the clock slightly later than the netlist, and it
+  interpolates its tables between the library's index steps. The view can't
+  be made finer than its tables, and the read-back's bar of 3 ps stays, so
+  the partition's hand-off step failed in run ``rel5`` and stays listed as
+  failed. If you time the partition by its views, keep 5 ps of setup and
+  hold margin at its ports, or time them on the netlist and SPEF.
+
+  In release 1.0 (run ``rel3``) the top's views also gave 12 ``scan_in``
+  ports up to 34.3 ps more hold slack, because each port buffer stood by its
+  logic and the view lumped the long wire to the partitions into the pin's
+  capacitance. Run ``top-pb1`` confirmed this cause, and with the port
+  buffers beside their pins the gap is gone.
 * A timing view can't carry a path delay exception over exactly. The top's
   ``rst_n``, ``scan_en`` and ``test_mode`` are bounded by ``set_max_delay
   -ignore_clock_latency``, and their slacks are left out of the comparison
@@ -341,8 +341,8 @@ Known weaknesses
   the port paths only.
 * With clock reconvergence pessimism removal on, the committed reading gives
   the outputs more setup and hold slack than the hand-off file. In run
-  ``rel3`` this was up to 0.12 ns (slow), 0.09 ns (typical) and 0.06 ns
-  (fast) in the partition and 0.18, 0.16 and 0.14 ns at the top. This is the
+  ``rel5`` this was up to 0.12 ns (slow), 0.09 ns (typical) and 0.06 ns
+  (fast) in the partition and 0.32, 0.21 and 0.13 ns at the top. This is the
   credit for the clock path that the launching register shares with the
   reference register. A neighbour shares none of the level's tree, so the
   hand-off figures are the ones to rely on.

@@ -25,11 +25,11 @@ Outline and pins
 .. image:: images/rossano_bf_final.png
    :width: 600
 
-The final layout of run ``rel3``: the four partitions in the west, each with
+The final layout of run ``rel5``: the four partitions in the west, each with
 its four SRAMs in two rows, and the strip in the east with its three SRAMs at
 the north edge.
 
-The outline is a rectangle. Generated from the final DEF of run ``rel3``:
+The outline is a rectangle. Generated from the final DEF of run ``rel5``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin outline
@@ -41,7 +41,7 @@ lobe output and the register port leave at the east edge near mid-height, and
 the clock and reset enter at the south-west corner. The scan ports of the
 partitions, ``scan_en`` and ``test_mode`` stand at the foot of the vertical
 channel between the partitions, and the top's own two chains under the strip.
-Generated from the final DEF of run ``rel3``:
+Generated from the final DEF of run ``rel5``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin signal pins
@@ -92,7 +92,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other domain. The
 SRAMs' array supply is joined to ``VDD`` inside the block. Both pins are sets
 of horizontal TopMetal2 stripes from the west edge to the east edge, in VDD
 and VSS pairs, with one pair in the horizontal channel between the partition
-rows. Generated from the final DEF of run ``rel3``:
+rows. Generated from the final DEF of run ``rel5``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin supply pins
@@ -116,7 +116,7 @@ and counts against your share. Feed the stripes from both ends.
 
 The specification allows a static drop of 3% on each rail, and the levels'
 drops add. The design plan shares it out as 1.5% in the partition and 1.5% in
-the top. Run ``rel3`` (commit ``997116a``) gave these drops at the typical
+the top. Run ``rel5`` (commit ``cd5a01a``) gave these drops at the typical
 corner (1.20 V, 25 C) with the power of the functional workload:
 
 .. list-table::
@@ -131,21 +131,21 @@ corner (1.20 V, 25 C) with the power of the functional workload:
      - 1.5%
      - 0.075% (VSS)
      - 33.27 mW
-     - ``rel3``
+     - ``rel5``
    * - ``rossano_bf``, its own grid
      - 1.5%
-     - 0.102% (VDD)
-     - 173.0 mW with the four partitions
-     - ``rel3``
+     - 0.111% (VDD)
+     - 173.1 mW with the four partitions
+     - ``rel5``
    * - Both levels
      - 3%
-     - 0.177%
+     - 0.186%
      -
-     - ``rel3``
+     - ``rel5``
 
 On the plan's shares the two levels hold the whole 3%, so nothing is left for
-the chip's grid. On the measured drops, 2.823% of each rail is left, about
-33.9 mV of the typical corner's 1.20 V. The sum takes each level's worse
+the chip's grid. On the measured drops, 2.814% of each rail is left, about
+33.8 mV of the typical corner's 1.20 V. The sum takes each level's worse
 rail, so it is an upper bound for either rail. Keep the drop of your grid, up
 to and along the block's stripes, within that figure. A later run that raises
 either level's drop lowers it by as much.
@@ -167,7 +167,7 @@ registers, not from the edge at the ``clk`` pin. The hand-off SDC gives that
 arrival as the source latency of a virtual clock, ``clk_io``, with the period
 and uncertainty of ``clk``, an early and a late value at each corner. The
 arrivals and the block's insertion delay, measured on the final layout of run
-``rel3`` with each corner's sign-off extraction of both levels:
+``rel5`` with each corner's sign-off extraction of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +178,20 @@ arrivals and the block's insertion delay, measured on the final layout of run
      - Mean (ns)
      - All registers of both levels, earliest to latest (ns)
    * - slow (1.08 V, 125 C)
-     - 3.3043
-     - 3.6521
-     - 3.4782
-     - 3.301 to 3.611
+     - 3.3848
+     - 3.7411
+     - 3.5629
+     - 3.425 to 3.656
    * - typical (1.20 V, 25 C)
-     - 2.0926
-     - 2.3128
-     - 2.2027
-     - 2.077 to 2.280
+     - 2.1447
+     - 2.3705
+     - 2.2576
+     - 2.153 to 2.321
    * - fast (1.32 V, -40 C)
-     - 1.4343
-     - 1.5853
-     - 1.5098
-     - 1.404 to 1.571
+     - 1.4690
+     - 1.6236
+     - 1.5463
+     - 1.456 to 1.605
 
 The early and late values carry the 5% derates, which the chip's timer does
 not apply to a latency. Their midpoint is the mean arrival. Time the block's
@@ -231,9 +231,10 @@ A neighbour clocked s ns later than ``clk_io`` has s ns less for the inputs it
 drives (2.9 - s ns on the PDM bus), and must hold s ns more on the outputs it
 takes. One clocked s ns earlier loses s ns on the setup of the outputs it
 takes, and must hold its own outputs s ns longer. A neighbour clocked at the
-edge of the ``clk`` pin itself, about 3.5 ns early at the slow corner, would
-lose more than the whole of the 3.3 ns and 3.6 ns output budgets. Because the arrival moves from about 1.5 ns at the fast
-corner to about 3.5 ns at the slow one, build the branch to each neighbour from
+edge of the ``clk`` pin itself, about 3.6 ns early at the slow corner, would
+lose more than the whole of the 3.3 ns output budget and nearly all of the
+3.6 ns one. Because the arrival moves from about 1.5 ns at the fast
+corner to about 3.6 ns at the slow one, build the branch to each neighbour from
 the same kind of buffers and wire as the block's trunk, so that it tracks the
 block across corners. The block's side of each port is timed with the
 specification's uncertainty of 0.22 ns for setup and 0.05 ns for hold.
@@ -307,7 +308,7 @@ Test
 
 Every flop is a scan flop. The 18 chains shift together from ``scan_in[k]`` to
 ``scan_out[k]``: ports 4p + j are chain j of partition ``u_part<p>``, and
-ports 16 and 17 are the top's own chains. The chain lengths of run ``rel3``,
+ports 16 and 17 are the top's own chains. The chain lengths of run ``rel5``,
 traced on the final netlists of both levels:
 
 .. list-table::
@@ -393,10 +394,18 @@ Hand-off views
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those
 of the partition to ``build/beam_partition/handoff/``. ``manifest.csv`` in each
 folder lists every file with its size, SHA-256, source and run. The
-manifests of release 1.0 name the final layouts of run ``rel3``. Both hand-off
-SDCs passed their check, and the timing views failed their read-back by a few
-picoseconds, as the table below gives. The hand-off views document describes
-how each is made.
+manifests of release 1.1 name the final layouts of run ``rel5``. Both hand-off
+SDCs passed their check. The top's views passed their read-back, and the
+partition's failed it by a few picoseconds at the slow corner, as below. The
+hand-off views document describes how each is made.
+
+The partition's timing views give at most 4.4 ps more setup slack (at the
+``broadcast_in`` and ``broadcast_pass_in`` ports) and 3.6 ps more hold slack
+(at the outputs) than its netlist on the slow corner's SPEF, and at most
+3 ps more at the typical and fast corners. They interpolate their tables
+between the library's index steps and can't carry the wire of the clock
+pin's net. Where you time the partition by its views rather than by its
+netlist and SPEF, keep 5 ps of setup and hold margin at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -430,16 +439,15 @@ how each is made.
        read without a mode and without input drivers. They are written with
        the layout tool's repair aim ended, so they time the layout as
        sign-off reads it.
-     - In run ``rel3`` the views gave 12 of the ``scan_in`` ports that feed
-       the partitions' chains up to 34 ps more hold slack than the netlist
-       (``scan_in[13]``, 1.129 against 1.094 ns at the slow corner and 0.411
-       against 0.389 ns at the fast one), and no other port more than 2.5 ps.
-       Keep 40 ps of hold margin at ``scan_in`` when you time the block by
-       its views, or time those ports on the netlist and SPEF. The views
-       model the port paths only. Being read without a mode, at the
-       functional period with ``scan_en`` and ``test_mode`` free, they give
-       no separate shift or capture timing. The input transition is the
-       chip's.
+     - In run ``rel5`` the views lie within -10 to +2 ps of the netlist on
+       its SPEF at every corner and at every port but ``rst_n``, ``scan_en``
+       and ``test_mode``, which a path delay bounds and the comparison leaves
+       out. The top's port buffers stand beside their pins, so the views of
+       release 1.0, which gave 12 ``scan_in`` ports up to 34 ps more hold
+       slack, are replaced. The views model the port paths only. Being read
+       without a mode, at the functional period with ``scan_en`` and
+       ``test_mode`` free, they give no separate shift or capture timing.
+       The input transition is the chip's.
    * - Netlist
      - ``rossano_bf.v``
      - The final netlist, with ``u_part0`` to ``u_part3`` as instances of
@@ -452,7 +460,7 @@ how each is made.
        timing view was written on. The partition's SPEF of each corner comes
        with the partition's views, and is read once for each instance.
      - They hold the block's own wires only. Flat timing of both levels in
-       run ``rel3`` read each corner's sign-off SPEF of both levels.
+       run ``rel5`` read each corner's sign-off SPEF of both levels.
    * - Constraints
      - ``rossano_bf.sdc``, ``rossano_bf_clock_io.csv``,
        ``rossano_bf_sdc_check.txt``
@@ -461,8 +469,8 @@ how each is made.
        before you read it. It is checked against the committed constraints
        in every mode and corner.
      - With clock reconvergence pessimism removal on, the committed reading
-       gives the outputs up to 0.18 ns more slack at the slow corner (run
-       ``rel3``). The hand-off figures are the ones to rely on, because a
+       gives the outputs up to 0.32 ns more slack at the slow corner (run
+       ``rel5``). The hand-off figures are the ones to rely on, because a
        neighbour shares none of the block's tree.
    * - Partition constraints
      - ``beam_partition.sdc``, ``beam_partition_clock_io.csv``,
@@ -473,7 +481,7 @@ how each is made.
        against the committed SDC in every mode and corner, as the top's is.
      - With clock reconvergence pessimism removal on, the committed reading
        gives the outputs up to 0.12 ns more slack at the slow corner (run
-       ``rel3``).
+       ``rel5``).
 
 Not established
 ---------------

@@ -148,4 +148,15 @@ each level), and both hand-off SDC checks passed.
 Release runs
 ------------
 
-``signoff run --release`` on this build: see the end of this record.
+``signoff run --release`` on this build gave SIGNOFF PASS for the partition
+and SIGNOFF FAIL for the top, whose only failed check was the mutants, since
+the release bars allow no open item:
+
+.. code-block:: text
+
+   SIGNOFF PASS beam_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 1121 s
+   SIGNOFF FAIL rossano_bf (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+
+CI of commit ``cd5a01a`` from a clean clone with an empty ``HOME`` passed 12
+of 12 steps in 913 s.
