@@ -298,10 +298,15 @@ segment and 32 and 1 on the two broadcasts into ``u_part2`` and ``u_part1``.
 With the raised loads the partial hold buffers came back in ``rel1``, on
 views that read the partition's boundary 0.1 to 0.7 ns pessimistically, fell
 to 89 north and 66 south in ``rel3``, and rose to 142 north and 133 south in
-``rel5``, on the same partition layout. Neither the difference from
-``so-r2`` nor the rise from ``rel3`` to ``rel5`` on the partials has been
-traced. With the buffers in, flat hold on these segments in
-``rel5`` is +0.204 and +0.215 ns at the fast corner.
+``rel5``, on the same partition layout. The rise from ``rel3`` to ``rel5``
+follows the partial stations' clock lead over the partitions, which the
+clock tree's balance sets in whole buffer steps of 0.150 ns: 0.266 ns in
+``rel3`` and 0.127 ns in ``rel5``, against an aim of 0.15 ns. A trial that
+kept the lead at 0.15 ns or more (``runs/top-pb2.rst``, 0.276 ns) cut the
+partial hold buffers to 5 and 6 but raised the top's hold buffers from 923
+to 1,304, on the strip's own paths, so the balance was left as it is. The
+difference from ``so-r2`` was not traced. With the buffers in, flat hold on
+these segments in ``rel5`` is +0.204 and +0.215 ns at the fast corner.
 
 Tracks
 ------

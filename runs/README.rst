@@ -226,6 +226,15 @@ DRC the detailed router's count.
      - 0
      - 633,055
      - 35,646
+   * - ``top-pb2``
+     - GDS, flow only; stations' clock lead held at 0.15 ns or more, not kept
+     - +0.109 (flow)
+     - 0
+     - +0.051 (flow)
+     - 2 gcell edges over adjusted capacity, with free tracks
+     - 0
+     - 635,512
+     - not counted
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -233,7 +242,8 @@ whole runs from an empty build of this round, with records of their own;
 ``rel3`` gave release 1.0 its figures, and ``rel4`` ran the release commit
 whole again with the same result. ``top-pb1`` tried the top's port buffers
 beside their pins, and ``rel5``, the whole run with them, gave release 1.1 its
-figures. The top's rows give its own figures, with the partition's in
+figures. ``top-pb2`` tried a larger clock lead for the partial stations.
+The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst`` and ``runs/rel5.rst``.
 
 ``top-place`` held the broadcast launch registers in a band on the strip's
