@@ -26,7 +26,9 @@ set_timing_derate -late 1.05
 set_load 0.115 [get_ports {partial_out[*]}]
 set_load 0.205 [get_ports {partial_pass_out[*]}]
 set_load 0.035 [get_ports {broadcast_pass_out[*]}]
-set_load 0.035 [get_ports {scan_out[*]}]
+# scan_out takes the worst net of a later top layout (0.049 pF in run rel6) with the same 25%, where the
+# release run's top gave 0.0244 pF.
+set_load 0.065 [get_ports {scan_out[*]}]
 set data_inputs [get_ports {broadcast_in[*] broadcast_pass_in[*] partial_pass_in[*] rst_n scan_en test_mode scan_in[*]}]
 if {![info exists timing_view] || !$timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_1 -pin X $data_inputs
@@ -82,7 +84,13 @@ set_output_delay {*}$outside -min 0.0 $partial_outputs
 # Reset
 # rst_n comes from the top's reset synchronizer, so its recovery and removal are timed like data.
 # In the test modes the top passes its raw reset here and bounds that path itself.
-set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+# The release of reset reaches every register of the partition, through a tree of about 2,500
+# buffers in 45% of the period. In the release run at the slow corner the path from the top's
+# synchronizer through the pin had 3.10 ns of flat slack, and the partition's own recovery paths 0.16 ns
+# on their budget, so the top took about 1.0 ns of the 3.979 ns that 55% gives it. The top keeps 30%
+# (2.170 ns in the functional mode), twice what it took.
+set reset_share 0.30
+set_input_delay {*}$outside -max [expr {$reset_share * $clock_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Test ports

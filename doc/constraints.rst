@@ -159,10 +159,22 @@ comes straight from one. Each bus segment between the levels therefore runs
 from a register to a register, either across a channel of at most 40 um
 between two partitions or between a partition edge and a strip station.
 
-Each port gives 55% of the period to the outside and keeps 45% inside the
-partition. The partition's own paths must fit in 0.45 x 7.2338 - 0.22 =
-3.035 ns, which covers a flop beside the edge and the longest internal path,
-a feedthrough route across the partition's width to or from its pass station.
+Each port but ``rst_n`` gives 55% of the period to the outside and keeps 45%
+inside the partition. The partition's own paths must fit in 0.45 x 7.2338 -
+0.22 = 3.035 ns, which covers a flop beside the edge and the longest internal
+path, a feedthrough route across the partition's width to or from its pass
+station.
+
+``rst_n`` gives 30% to the outside and keeps 70% inside, 0.70 x 7.2338 - 0.22
+= 4.844 ns, since its release reaches all 6,527 registers of the partition.
+With 45% inside, the partition's worst setup path was the reset's recovery,
+and the flow's timing repair built its reset tree from about 2,500 buffers,
+976 of them driving a single register (release run ``rel5``). The top's own
+part of the path is short: in ``rel5`` at the slow corner the path from the
+top's synchronizer through the partition pin had 3.10 ns of flat slack, and
+the partition's recovery paths 0.16 ns on their budget, so the top took about
+1.0 ns of its 3.979 ns. 30% (2.170 ns) leaves it twice that
+(``runs/area-t2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +188,11 @@ a feedthrough route across the partition's width to or from its pass station.
    * - ``partial_out``, ``partial_pass_out``, ``broadcast_pass_out``
      -
      - 55%
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+   * - ``scan_en``, ``test_mode``, ``scan_in``
      - 55%
+     -
+   * - ``rst_n``
+     - 30% (2.170 ns in ``func``, 6.0 ns in the test modes)
      -
    * - ``scan_out``
      -
@@ -205,8 +220,8 @@ specification's skew target of 0.6 ns between the levels.
      - 3.035 ns
      - 3.379 ns for the station's clock-to-output and the route
    * - ``reset_sync`` to ``rst_n``
-     - 3.035 ns
-     - 3.379 ns
+     - 4.844 ns
+     - 2.170 - 0.6 = 1.570 ns
 
 Here 7.014 ns is the period less the setup uncertainty. The margin on a
 channel segment also has to cover the derates on the clock branches that the
@@ -220,10 +235,10 @@ the scan flops check setup on their scan input whatever ``scan_en`` holds.
 That leaves the top 7.014 - 2.17 - 3.035 - 0.6 = 1.21 ns for a route between a
 scan port and a partition pin, which is the tightest of these segments.
 
-The budgets stand in the partition's SDC and also as a ``[[timing.port]]``
-entry of 55% in its sign-off configuration. The partition's limits give no port
+The budgets stand in the partition's SDC and also as ``[[timing.port]]``
+entries of 55%, and of 30% for ``rst_n``, in its sign-off configuration. The partition's limits give no port
 entries, and without one sign-off would have no budget to hold the ports to.
-With it, an SDC edit that gives a port less than 55% fails sign-off.
+With them, an SDC edit that gives a port less than its share fails sign-off.
 
 The minimum delays are 0 on both sides. Each level closes hold against its own
 mean arrival, and hold across a segment between the levels depends on the
@@ -348,7 +363,10 @@ buffers beside the pins. On the sign-off extraction of the top of commit
 (``broadcast_pass_in`` 0.123 pF, ``partial_pass_in`` 0.027 pF, ``scan_en``
 0.154 pF and ``test_mode`` 0.108 pF), so their loads were raised to about 30%
 over those nets. The committed SDC therefore holds 0.160, 0.035, 0.200 and
-0.140 pF for these four groups, and the values above for the rest. The output loads were first read with the
+0.140 pF for these four groups, and the values above for the rest. Run
+``rel6`` built a top that hung 0.049 pF on a ``scan_out`` net, against the
+0.024 pF of the table and the 0.035 pF then set, so ``scan_out`` now holds
+0.065 pF, 0.049 pF with 25% added and rounded up. The output loads were first read with the
 partition's own pin capacitance included, which the timing view gives an
 output that also feeds the partition's logic, so ``partial_pass_out`` keeps
 the larger value of that reading (0.174 pF). The check on the sign-off

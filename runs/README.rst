@@ -86,6 +86,16 @@ placed, SRAMs and fill apart. DRC is the marker count of the kit's rules.
      - 1,022,007
      - 52.8%
      - 31,618
+   * - ``area-t2``
+     - sign-off (GDS), PASS; ``rst_n`` at 30% outside, ``scan_out`` at 0.065 pF
+     - +0.568
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1,018,269
+     - 52.6%
+     - 32,570
 
 ``l4-place`` is the first placement of the full RTL at 4 lanes without
 inferred clock gates, on a die of 1,650 x 1,425 um. ``l3-cg`` is the partition
@@ -103,8 +113,11 @@ whole.
 kept 36,000 um2 fewer repair buffers than the ideal-clock placement of
 ``rel5`` (33,453 cells, 1,033,791 um2, setup +0.159 ns), and passed sign-off
 whole. A second draw of both placements gave the opposite order, so the
-setting was taken out and the partition is again that of ``rel5``. The
-whole runs of ``make signoff`` are in the top's table.
+setting was taken out and the partition is again that of ``rel5``.
+``area-t2`` gave the reset's release 70% of the period inside the partition,
+which halved its reset tree and left 883 fewer cells, and raised the
+``scan_out`` load to a later top's net. The whole runs of ``make signoff``
+are in the top's table.
 
 Top
 ---
@@ -261,6 +274,15 @@ DRC the detailed router's count.
      - 0
      - 634,644
      - 35,857
+   * - ``area-t2``
+     - GDS, top OPEN (mutants); on the partition of ``area-t2``
+     - +0.538
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 628,528
+     - 35,284
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
