@@ -293,6 +293,9 @@ beside their pins, and ``rel5``, the whole run with them, gave release 1.1 its
 figures. ``top-pb2`` tried a larger clock lead for the partial stations.
 ``rel6`` ran the whole design on the partition of ``area-t1`` and failed two
 of the project's steps. Its layouts were not kept, and release 1.1 stands.
+``area-t2`` built the top on the partition with the new reset budget.
+``mut8`` ran the top's mutants alone and repeated their proofs' analyses
+with longer processor limits (``runs/mut8.rst``); it has no layout.
 The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst`` and ``runs/rel5.rst``.
 
