@@ -61,7 +61,7 @@ Latency
 
 Measured by the bus latency test (``tests/bus_latency``) with a marked table
 read answer and a sample start, on the RTL and on the final netlists of both
-levels (run ``rel5``, ``make netlist-checks``). Both give the figures below.
+levels (run ``rel7``, ``make netlist-checks``). Both give the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ levels (run ``rel5``, ``make netlist-checks``). Both give the figures below.
 Flat timing
 -----------
 
-The figures below come from flat timing of the release run ``rel5`` (``make
+The figures below come from flat timing of the release run ``rel7`` (``make
 flat-timing flat-buses LEVEL=rossano_bf``): both levels' final netlists, each
 level's sign-off extraction of the corner (maximum RC at the slow corner,
 minimum RC at the fast one), every mode, one corner a session. Each row takes
@@ -100,19 +100,21 @@ without delays, so these figures carry the timing of every bus.
 
 .. include:: generated/flat_buses.rst
 
-Every segment has over 4.4 ns of setup slack at the slow corner and over
-0.18 ns of hold slack at the fast corner. The tightest hold is on the
-broadcast from the north alignment station into ``u_part1``, whose station
-sits beside the strip's west edge. The partials out of the east partitions
-follow it.
+Every bus segment has over 4.6 ns of setup slack at the slow corner and over
+0.13 ns of hold slack at the fast corner. The tightest hold is on the
+partials that cross the vertical channel, from ``u_part0`` into ``u_part1``
+(+0.133 ns) and from ``u_part3`` into ``u_part2`` (+0.139 ns), between two
+registers of neighbouring partitions, and the broadcast from the north
+alignment station into ``u_part1`` follows (+0.183 ns).
 
 Repeaters and hold buffers
 --------------------------
 
 ``scripts/top_bus_buffers.py`` counts the top's cells on each bus segment in
-the final DEF of ``rel5``, and those among them that hold repair added. No
-segment between two partitions has one, since the wire crosses only the 40 um
-channel, and the western partitions' pins are unbuffered at the top.
+the final DEF of ``rel7``, and those among them that hold repair added. Each
+partial segment across the vertical channel has one bit with two hold
+buffers; the other bits there, and the broadcasts from the eastern to the
+western partitions, cross only the 40 um channel unbuffered.
 
 .. list-table::
    :header-rows: 1
@@ -123,25 +125,35 @@ channel, and the western partitions' pins are unbuffered at the top.
      - Buffers
      - Of them for hold
    * - ``u_part1/partial_out`` to the alignment station
-     - 79 of 104
-     - 4
-     - 142
-     - 142
+     - 15 of 104
+     - 2
+     - 20
+     - 20
    * - ``u_part2/partial_out`` to the alignment station
-     - 76 of 104
-     - 4
-     - 133
-     - 133
+     - 4 of 104
+     - 2
+     - 7
+     - 7
+   * - ``u_part0/partial_out`` to ``u_part1/partial_pass_in``
+     - 1 of 104
+     - 2
+     - 2
+     - 2
+   * - ``u_part3/partial_out`` to ``u_part2/partial_pass_in``
+     - 1 of 104
+     - 2
+     - 2
+     - 2
    * - Alignment station to ``u_part1/broadcast_in``
-     - 10 of 64
+     - 3 of 64
      - 1
-     - 10
-     - 0
+     - 3
+     - 2
    * - Alignment station to ``u_part2/broadcast_in``
      - 6 of 64
      - 1
      - 6
-     - 0
+     - 1
    * - Strip station to ``u_part1/broadcast_pass_in``
      - 2 of 64
      - 1
@@ -159,8 +171,9 @@ channel, and the western partitions' pins are unbuffered at the top.
      - 0
 
 The partials leave the east partitions on the hold-critical segments that the
-plan names, and only those take hold buffers. The broadcasts' buffers are
-repair buffers for slew and timing on the strip side. The rest of the bus
+plan names, and these take most of the hold buffers. The broadcasts' buffers
+are repair buffers for slew and timing on the strip side, with three for
+hold. The rest of the bus
 wires run from a register on one side of the boundary to a register, or to the
 input buffer that the partition's flow puts beside each input pin, on the
 other.
@@ -175,12 +188,14 @@ with its port buffers beside their pins. The partial stations got their own
 clock branch with a lead of 0.15 ns. And the partition's timing views are now
 written as sign-off reads the layout (``runs/rel1.rst``). Run ``rel5``
 differs from ``rel3`` in the top's layout alone, whose port buffers now stand
-beside their pins, and has the same partition layout. The table gives the
+beside their pins, and has the same partition layout. Run ``rel7`` has a new
+partition layout, with 70% of the period inside for the reset's release and
+a larger ``scan_out`` load (``runs/area-t2.rst``), and a top built on it. The table gives the
 top's buffers on each segment (hold buffers in brackets where counted) and
 the largest transition at the slow corner. The ``top-h1`` transitions are the
 largest at any load of the bus nets on the flow's nominal extraction, and the
-``rel3`` and ``rel5`` ones those at the receiving pins on the maximum-RC
-extraction.
+``rel3``, ``rel5`` and ``rel7`` ones those at the receiving pins on the
+maximum-RC extraction.
 
 .. list-table::
    :header-rows: 1
@@ -190,90 +205,113 @@ extraction.
      - Buffers, ``rel1``
      - Buffers, ``rel3``
      - Buffers, ``rel5``
+     - Buffers, ``rel7``
      - Transition, ``top-h1`` (ns)
      - Transition, ``rel3`` (ns)
      - Transition, ``rel5`` (ns)
+     - Transition, ``rel7`` (ns)
    * - ``u_part1/partial_out`` to the alignment station
      - 111
      - 191 (191)
      - 89 (89)
      - 142 (142)
+     - 20 (20)
      - 0.515
      - 0.568
      - 0.529
+     - 0.537
    * - ``u_part2/partial_out`` to the alignment station
      - 37
      - 200 (200)
      - 66 (66)
      - 133 (133)
+     - 7 (7)
      - 0.606
      - 0.602
      - 0.702
+     - 0.675
    * - ``u_part0/partial_out`` to ``u_part1/partial_pass_in``
      - none
      - none
      - none
      - none
+     - 2 (2)
      - 0.533
      - 0.091
      - 0.091
+     - 0.137
    * - ``u_part3/partial_out`` to ``u_part2/partial_pass_in``
      - none
      - none
      - none
      - none
+     - 2 (2)
      - 0.540
      - 0.102
      - 0.102
+     - 0.148
    * - ``u_part1/partial_pass_out`` to the strip station
      - 52
      - 56 (56)
      - none
      - none
+     - none
      - 0.402
      - 0.352
      - 0.371
+     - 0.609
    * - ``u_part2/partial_pass_out`` to the strip station
      - 14
      - 42 (42)
      - none
      - none
+     - none
      - 0.393
      - 0.544
      - 0.450
+     - 0.402
    * - Alignment station to ``u_part1/broadcast_in``
      - 4
      - 19 (0)
      - 10 (0)
      - 10 (0)
+     - 3 (2)
      - 0.942
      - 0.463
      - 0.481
+     - 0.398
    * - Alignment station to ``u_part2/broadcast_in``
      - 2
      - 6 (0)
      - 6 (0)
      - 6 (0)
+     - 6 (1)
      - 0.945
      - 0.482
      - 0.438
+     - 0.469
    * - Strip station to ``u_part1/broadcast_pass_in``
      - 16
      - 5 (0)
      - 1 (0)
      - 2 (0)
+     - 2 (0)
      - 1.122
      - 0.604
      - 0.590
+     - 0.589
    * - Strip station to ``u_part2/broadcast_pass_in``
      - 15
      - 8 (0)
      - 7 (0)
      - 8 (0)
+     - 8 (0)
      - 1.159
      - 0.440
      - 0.449
+     - 0.589
    * - ``u_part1/broadcast_pass_out`` to ``u_part0/broadcast_in``
+     - none
      - none
      - none
      - none
@@ -281,7 +319,9 @@ extraction.
      - 0.981
      - 0.206
      - 0.206
+     - 0.303
    * - ``u_part2/broadcast_pass_out`` to ``u_part3/broadcast_in``
+     - none
      - none
      - none
      - none
@@ -289,6 +329,7 @@ extraction.
      - 0.972
      - 0.206
      - 0.202
+     - 0.306
 
 The broadcasts' transitions fell to about half of those of ``top-h1`` or
 less, since the partition's pass drivers and the strip's stations are now
@@ -306,13 +347,18 @@ kept the lead at 0.15 ns or more (``runs/top-pb2.rst``, 0.276 ns) cut the
 partial hold buffers to 5 and 6 but raised the top's hold buffers from 923
 to 1,304, on the strip's own paths, so the balance was left as it is. The
 difference from ``so-r2`` was not traced. With the buffers in, flat hold on
-these segments in ``rel5`` is +0.204 and +0.215 ns at the fast corner.
+these segments in ``rel5`` was +0.204 and +0.215 ns at the fast corner. In
+``rel7``, on a new partition layout whose clock insertion is 0.18 ns shorter
+(1.66 against 1.84 ns at the slow corner), the partials take 20 buffers north
+and 7 south, with flat hold of +0.225 and +0.219 ns at the fast corner. The
+stations' lead in this layout was not measured. The channel crossings between partitions
+took their first hold buffers, two on one bit of each row.
 
 Tracks
 ------
 
 The table below sets the bits of each bus segment against the routing tracks
-that cross it in the final layout of run ``rel5``. Each segment is a line
+that cross it in the final layout of run ``rel7``. Each segment is a line
 across the buses' path, and a bit crosses it when the register or partition
 pin that launches it and the one that captures it lie on opposite sides.
 Tracks are those of each layer whose preferred direction crosses the line
@@ -326,7 +372,7 @@ copies of the layout.
 .. code-block:: text
 
    python3 scripts/bus_tracks.py --def build/rossano_bf/final.def \
-       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run rel5 --out doc/generated/bus_tracks.rst
+       --lef $TECH_LEF $STDCELL_LEF $MACRO_LEFS --run rel7 --out doc/generated/bus_tracks.rst
 
 .. include:: generated/bus_tracks.rst
 

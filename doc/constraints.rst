@@ -174,7 +174,9 @@ part of the path is short: in ``rel5`` at the slow corner the path from the
 top's synchronizer through the partition pin had 3.10 ns of flat slack, and
 the partition's recovery paths 0.16 ns on their budget, so the top took about
 1.0 ns of its 3.979 ns. 30% (2.170 ns) leaves it twice that
-(``runs/area-t2.rst``).
+(``runs/area-t2.rst``). With the new budget, the reset tree holds 1,324
+buffers, and in the release run ``rel7`` the same path through the
+partition pins has 1.686 ns of flat slack at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +485,7 @@ exceptions and counts twice, so the top's figure is 2 x (3 + 3,253 + 3,253) =
 13,018 with 6,509 distinct endpoints. The script counts the same way and fails
 if its count of excepted or of timed endpoints differs from the report of the
 level's sign-off run, or if that run judged another layout. The tables below
-come from the layouts of the release run ``rel5`` (commit ``cd5a01a``), and
+come from the layouts of the release run ``rel7`` (commit ``8792504``), and
 both counts at both levels equal that run's.
 
 .. include:: generated/exceptions.rst
@@ -577,14 +579,38 @@ modes at the slow corner.
      - +0.103 ns
      -
      -
+   * - ``rel7``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.568 ns
+     - +0.091 ns
+     - 64,683
+     - 0
+   * - ``rel7``
+     - Top, sign-off
+     - SIGNOFF OPEN, on the mutants alone
+     - +0.538 ns
+     - +0.103 ns
+     - 45,126
+     - 13,018
+   * - ``rel7``
+     - Top and partitions flat, each corner's sign-off extraction
+     - no failing endpoint in any mode or corner
+     - +0.568 ns
+     - +0.091 ns
+     -
+     -
 
-The release run ``rel5`` has the partition's boundary conditions of the
+The release run ``rel5`` had the partition's boundary conditions of the
 section above, with the input loads raised after the boundary check of
-``c9258f2`` (``runs/closure.rst``). Its boundary check on the top's
-extraction at the slow corner passed every group, with the least margin at
-``broadcast_pass_out`` (a load of 0.035 pF against the top's worst net of
-0.0309 pF) and ``partial_out`` (0.115 pF against 0.1099 pF). The partition's
-worst setup there is the ``rst_n`` recovery path. The endpoint classes in the
-section on exceptions come from its layouts. The port budgets above are
+``c9258f2`` (``runs/closure.rst``), and the partition's worst setup there was
+the ``rst_n`` recovery path. The release run ``rel7`` adds the reset's budget
+of 30% outside and the ``scan_out`` load of 0.065 pF. Its boundary check on
+the top's extraction at the slow corner passed every group, with the least
+margin at ``scan_in`` (a load of 0.120 pF against the top's worst net of
+0.1138 pF) and ``partial_out`` (0.115 pF against 0.1057 pF); ``scan_out``
+took 0.0458 pF of its 0.065 pF. The partition's worst setup there is a path
+of the half-band filter, and its worst recovery path has +0.982 ns. The
+endpoint classes in the section on exceptions come from its layouts. The port budgets above are
 budgets, derived before any layout existed, while the slacks in this table are
 measured.

@@ -101,7 +101,7 @@ one session for each corner on that corner's SPEF.
   ones. The generator stops if the copy would still name the sign-off
   installation.
 
-The layouts of run ``rel5`` (commit ``cd5a01a``) with their sign-off runs
+The layouts of run ``rel7`` (commit ``8792504``) with their sign-off runs
 gave these arrivals (``build/LEVEL/handoff/LEVEL_clock_io.csv``). The port
 registers are those at the far end of each data port's worst path, the clock,
 reset and test control ports apart. Their mean is given for comparison only.
@@ -117,40 +117,40 @@ reset and test control ports apart. Their mean is given for comparison only.
      - Port registers, mean and range (ns)
    * - partition, slow
      - 6,531
-     - 1.7500
-     - 1.9342
-     - 1.8421
-     - 232, 1.854 (1.794 to 1.911)
+     - 1.5753
+     - 1.7411
+     - 1.6582
+     - 232, 1.675 (1.609 to 1.721)
    * - partition, typical
      - 6,531
-     - 1.0972
-     - 1.2127
-     - 1.1550
-     - 232, 1.159 (1.124 to 1.194)
+     - 0.9998
+     - 1.1050
+     - 1.0524
+     - 232, 1.062 (1.023 to 1.088)
    * - partition, fast
      - 6,531
-     - 0.7244
-     - 0.8007
-     - 0.7626
-     - 232, 0.764 (0.744 to 0.784)
+     - 0.6738
+     - 0.7448
+     - 0.7093
+     - 232, 0.715 (0.693 to 0.737)
    * - top, slow
      - 5,476
-     - 3.3848
-     - 3.7411
-     - 3.5629
-     - 719, 3.566 (3.491 to 3.656)
+     - 3.2822
+     - 3.6277
+     - 3.4549
+     - 718, 3.448 (3.360 to 3.551)
    * - top, typical
      - 5,476
-     - 2.1447
-     - 2.3705
-     - 2.2576
-     - 719, 2.246 (2.198 to 2.301)
+     - 2.0894
+     - 2.3093
+     - 2.1993
+     - 718, 2.192 (2.140 to 2.260)
    * - top, fast
      - 5,476
-     - 1.4690
-     - 1.6236
-     - 1.5463
-     - 719, 1.531 (1.493 to 1.560)
+     - 1.4401
+     - 1.5916
+     - 1.5159
+     - 718, 1.509 (1.465 to 1.556)
 
 Checking the constraints
 ------------------------
@@ -167,16 +167,16 @@ the level is listed but not counted, since nothing behind it can be timed. In
 the partition these are ``broadcast_in[63:60]``, which the receiver never
 captures, and ``test_mode``.
 
-In run ``rel5`` both levels passed in all nine modes and corners, and no port
+In run ``rel7`` both levels passed in all nine modes and corners, and no port
 differed by more than 0.1 ps. The worst hand-off port slacks in the functional
-mode were 0.159 ns setup (slow, the recovery check of ``rst_n``) and 0.139 ns
-hold (fast) in the partition, and 0.552 ns setup (slow) and 0.062 ns hold
-(fast) at the top.
+mode were 0.751 ns setup (slow, ``broadcast_pass_in[19]``) and 0.128 ns hold
+(fast) in the partition, and 0.538 ns setup (slow) and 0.030 ns hold (fast,
+``scan_out[17]``) at the top.
 
 ``make handoff-selftest`` feeds the check three damaged copies of the file
 (the slow arrival 10 ps later, a port that does not exist, the first timed
 output left unconstrained) and fails unless it catches each. On the layouts
-of run ``rel5`` all three were caught at both levels.
+of run ``rel7`` all three were caught at both levels.
 
 Reading the views back
 ----------------------
@@ -219,11 +219,11 @@ cannot finish stops the hand-off.
        DEF's die, a master that the DEF places has no shapes, or a master is
        placed a different number of times than the DEF's components give
 
-In run ``rel5`` the partition's timing view failed its reading at the slow
+In run ``rel7`` the partition's timing views failed their reading at every
 corner, as the first known weakness below describes, and every other reading
 passed at both levels, the top's timing views included. The report and
 ``manifest.csv`` reached both hand-off folders, and the manifests name the
-final layouts of run ``rel5`` at checkout ``cd5a01a``. The report gave:
+final layouts of run ``rel7`` at checkout ``8792504``. The report gave:
 
 .. list-table::
    :header-rows: 1
@@ -239,27 +239,29 @@ final layouts of run ``rel5`` at checkout ``cd5a01a``. The report gave:
        one power and one ground; pin shapes on Metal3 (112), Metal4 (73) and
        TopMetal2 (66); one obstruction on each of Metal1 to TopMetal2
    * - Netlist and SPEF
-     - 110,729 instances, 516 ports, 33,944 nets in each SPEF; every loaded
+     - 109,767 instances, 516 ports, 33,061 nets in each SPEF; every loaded
        driver annotated
-     - 129,880 instances, 185 ports, 35,071 nets in each SPEF; every loaded
+     - 129,079 instances, 185 ports, 34,708 nets in each SPEF; every loaded
        driver annotated
    * - SDC on the netlist, worst setup and hold (ns)
-     - slow 0.004 and 0.355, typical 1.115 and 0.206, fast 1.765 and 0.103
-     - slow 0.552 and 0.275, typical 1.606 and 0.144, fast 2.219 and 0.062
+     - slow 0.068 and 0.312, typical 1.157 and 0.189, fast 1.773 and 0.091
+     - slow 0.538 and 0.234, typical 1.640 and 0.104, fast 2.258 and 0.030
    * - Timing views with the SDC, worst setup and hold (ns)
-     - slow 0.006 and 0.430, typical 1.117 and 0.245, fast 1.767 and 0.141
-     - slow 0.553 and 0.275, typical 1.607 and 0.144, fast 2.220 and 0.062
+     - slow 0.071 and 0.408, typical 1.159 and 0.229, fast 1.776 and 0.125
+     - slow 0.539 and 0.233, typical 1.640 and 0.105, fast 2.256 and 0.031
    * - GDS
-     - top cell ``beam_partition`` on the die; 334 cells; 110,729 placed
-       cells of 60 masters, as in the DEF
-     - top cell ``rossano_bf`` on the die; 631 cells; 129,880 placed cells of
-       61 masters, as in the DEF
+     - top cell ``beam_partition`` on the die; 334 cells; 109,767 placed
+       cells of 61 masters, as in the DEF
+     - top cell ``rossano_bf`` on the die; 630 cells; 129,079 placed cells of
+       62 masters, as in the DEF
 
 The partition's worst setup at the slow corner, on the netlist and in the view
 alike, is at ``scan_en``, which reaches the test enable of a clock gate. The
 file read without a mode leaves ``scan_en`` free at the functional period,
-while every mode holds it constant by case analysis. In the modes the
-partition's worst port is the recovery check of ``rst_n`` above.
+while every mode holds it constant by case analysis. In the functional mode
+the partition's worst port is ``broadcast_pass_in[19]`` above. The view's
+worst hold is that of a port, while the netlist's is that of a path inside the
+partition, which the view does not model.
 
 ``make handoff-readback-selftest`` feeds each reading a damaged copy of its
 view, at the slow corner for the timer, and fails unless each is caught: the
@@ -269,7 +271,7 @@ that does not exist, the timing view without the first output pin, the timing
 view with every table halved, and the GDS with a shape 10 um beyond the die.
 It also moves one component of a copy of the DEF by 1 um, which the
 comparison with the sign-off run's layout must find. On the views of run
-``rel5`` all eight were caught at both levels.
+``rel7`` all eight were caught at both levels.
 
 Known weaknesses
 ----------------
@@ -279,9 +281,10 @@ Known weaknesses
   section Timing views), so they time the layout as sign-off reads it. The
   views of commit ``c9258f2`` were written with the aim kept and gave every
   port 0.04 to 1.04 ns less slack than the netlist, with misses at the top
-  that the netlist did not have, and run ``rel5`` shows that pessimism gone
-  since the aim is ended. With the same SDC and SPEF, the read-back of run
-  ``rel5`` gave these gaps, view minus netlist, over every timed port:
+  that the netlist did not have, and runs ``rel5`` and ``rel7`` show that
+  pessimism gone since the aim is ended. With the same SDC and SPEF, the
+  read-back of run ``rel7`` gave these gaps, view minus netlist, over every
+  timed port:
 
   .. list-table::
      :header-rows: 1
@@ -291,41 +294,48 @@ Known weaknesses
        - Hold (ps)
        - Ports with more than 3 ps more slack in the view
      * - partition, slow
-       - -7.5 to +4.4
-       - -9.0 to +3.6
-       - 7 inputs in setup (``broadcast_in`` and ``broadcast_pass_in``), 204
+       - -8.9 to +5.5
+       - -8.0 to +4.4
+       - 213 inputs in setup (``broadcast_in``, ``broadcast_pass_in``,
+         ``partial_pass_in``, ``scan_in``, ``rst_n`` and ``scan_en``), 255
          outputs in hold (``partial_out``, ``broadcast_pass_out``, part of
          ``partial_pass_out`` and ``scan_out``)
      * - partition, typical
-       - -5.3 to +2.6
-       - -4.7 to +2.8
-       - none
+       - -6.3 to +3.8
+       - -5.0 to +3.2
+       - 5 ``broadcast_pass_in`` in setup, 131 outputs in hold
+         (``partial_out`` and part of ``partial_pass_out``)
      * - partition, fast
-       - -3.7 to +2.6
-       - -2.9 to +2.0
-       - none
+       - -4.6 to +3.7
+       - -3.7 to +2.5
+       - 4 ``broadcast_pass_in`` in setup
      * - top, slow
-       - -10.4 to +1.6
-       - -4.4 to +2.1
+       - -9.6 to +1.6
+       - -5.0 to +2.9
        - none
      * - top, typical
-       - -5.9 to +1.3
-       - -1.4 to +1.5
+       - -4.5 to +1.3
+       - -1.4 to +2.1
        - none
      * - top, fast
-       - -2.8 to +1.0
-       - -1.1 to +1.1
+       - -2.5 to +1.0
+       - -1.1 to +1.5
        - none
 
+  On the partition layout of ``rel5`` the gaps were smaller: -7.5 to +4.4 ps
+  setup and -9.0 to +3.6 ps hold at the slow corner, with 7 inputs and 204
+  outputs over 3 ps, and within 3 ps at the typical and fast corners.
+
   Path reports at ``broadcast_pass_in[41]`` and ``partial_pass_out[6]``,
-  taken in run ``top-pb1`` on the same partition layout, trace the
-  partition's gaps to two causes. The view lumps the clock pin's net into
+  taken in run ``top-pb1`` on the partition layout of ``rel5``, trace the
+  partition's gaps there to two causes; the layout of ``rel7`` was not traced. The view lumps the clock pin's net into
   the pin, so it takes the clock slightly later than the netlist, and it
   interpolates its tables between the library's index steps. The view can't
   be made finer than its tables, and the read-back's bar of 3 ps stays, so
-  the partition's hand-off step failed in run ``rel5`` and stays listed as
-  failed. If you time the partition by its views, keep 5 ps of setup and
-  hold margin at its ports, or time them on the netlist and SPEF.
+  the partition's hand-off step failed in runs ``rel5`` and ``rel7`` and
+  stays listed as failed. If you time the partition by its views, keep 10 ps
+  of setup and hold margin at its ports, or time them on the netlist and
+  SPEF.
 
   In release 1.0 (run ``rel3``) the top's views also gave 12 ``scan_in``
   ports up to 34.3 ps more hold slack, because each port buffer stood by its
@@ -341,8 +351,8 @@ Known weaknesses
   the port paths only.
 * With clock reconvergence pessimism removal on, the committed reading gives
   the outputs more setup and hold slack than the hand-off file. In run
-  ``rel5`` this was up to 0.12 ns (slow), 0.09 ns (typical) and 0.06 ns
-  (fast) in the partition and 0.32, 0.21 and 0.13 ns at the top. This is the
+  ``rel7`` this was up to 0.10 ns (slow), 0.06 ns (typical) and 0.04 ns
+  (fast) in the partition and 0.30, 0.12 and 0.14 ns at the top. This is the
   credit for the clock path that the launching register shares with the
   reference register. A neighbour shares none of the level's tree, so the
   hand-off figures are the ones to rely on.

@@ -25,11 +25,11 @@ Outline and pins
 .. image:: images/rossano_bf_final.png
    :width: 600
 
-The final layout of run ``rel5``: the four partitions in the west, each with
+The final layout of run ``rel7``: the four partitions in the west, each with
 its four SRAMs in two rows, and the strip in the east with its three SRAMs at
 the north edge.
 
-The outline is a rectangle. Generated from the final DEF of run ``rel5``:
+The outline is a rectangle. Generated from the final DEF of run ``rel7``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin outline
@@ -41,7 +41,7 @@ lobe output and the register port leave at the east edge near mid-height, and
 the clock and reset enter at the south-west corner. The scan ports of the
 partitions, ``scan_en`` and ``test_mode`` stand at the foot of the vertical
 channel between the partitions, and the top's own two chains under the strip.
-Generated from the final DEF of run ``rel5``:
+Generated from the final DEF of run ``rel7``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin signal pins
@@ -92,7 +92,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other domain. The
 SRAMs' array supply is joined to ``VDD`` inside the block. Both pins are sets
 of horizontal TopMetal2 stripes from the west edge to the east edge, in VDD
 and VSS pairs, with one pair in the horizontal channel between the partition
-rows. Generated from the final DEF of run ``rel5``:
+rows. Generated from the final DEF of run ``rel7``:
 
 .. include:: generated/pins.rst
    :start-after: .. begin supply pins
@@ -116,7 +116,7 @@ and counts against your share. Feed the stripes from both ends.
 
 The specification allows a static drop of 3% on each rail, and the levels'
 drops add. The design plan shares it out as 1.5% in the partition and 1.5% in
-the top. Run ``rel5`` (commit ``cd5a01a``) gave these drops at the typical
+the top. Run ``rel7`` (commit ``8792504``) gave these drops at the typical
 corner (1.20 V, 25 C) with the power of the functional workload:
 
 .. list-table::
@@ -130,22 +130,22 @@ corner (1.20 V, 25 C) with the power of the functional workload:
    * - ``beam_partition``
      - 1.5%
      - 0.075% (VSS)
-     - 33.27 mW
-     - ``rel5``
+     - 32.95 mW
+     - ``rel7``
    * - ``rossano_bf``, its own grid
      - 1.5%
-     - 0.111% (VDD)
-     - 173.1 mW with the four partitions
-     - ``rel5``
+     - 0.096% (VDD)
+     - 171.6 mW with the four partitions
+     - ``rel7``
    * - Both levels
      - 3%
-     - 0.186%
+     - 0.170%
      -
-     - ``rel5``
+     - ``rel7``
 
 On the plan's shares the two levels hold the whole 3%, so nothing is left for
-the chip's grid. On the measured drops, 2.814% of each rail is left, about
-33.8 mV of the typical corner's 1.20 V. The sum takes each level's worse
+the chip's grid. On the measured drops, 2.830% of each rail is left, about
+34.0 mV of the typical corner's 1.20 V. The sum takes each level's worse
 rail, so it is an upper bound for either rail. Keep the drop of your grid, up
 to and along the block's stripes, within that figure. A later run that raises
 either level's drop lowers it by as much.
@@ -167,7 +167,7 @@ registers, not from the edge at the ``clk`` pin. The hand-off SDC gives that
 arrival as the source latency of a virtual clock, ``clk_io``, with the period
 and uncertainty of ``clk``, an early and a late value at each corner. The
 arrivals and the block's insertion delay, measured on the final layout of run
-``rel5`` with each corner's sign-off extraction of both levels:
+``rel7`` with each corner's sign-off extraction of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +178,20 @@ arrivals and the block's insertion delay, measured on the final layout of run
      - Mean (ns)
      - All registers of both levels, earliest to latest (ns)
    * - slow (1.08 V, 125 C)
-     - 3.3848
-     - 3.7411
-     - 3.5629
-     - 3.425 to 3.656
+     - 3.2822
+     - 3.6277
+     - 3.4549
+     - 3.233 to 3.551
    * - typical (1.20 V, 25 C)
-     - 2.1447
-     - 2.3705
-     - 2.2576
-     - 2.153 to 2.321
+     - 2.0894
+     - 2.3093
+     - 2.1993
+     - 2.047 to 2.260
    * - fast (1.32 V, -40 C)
-     - 1.4690
-     - 1.6236
-     - 1.5463
-     - 1.456 to 1.605
+     - 1.4401
+     - 1.5916
+     - 1.5159
+     - 1.402 to 1.565
 
 The early and late values carry the 5% derates, which the chip's timer does
 not apply to a latency. Their midpoint is the mean arrival. Time the block's
@@ -308,7 +308,7 @@ Test
 
 Every flop is a scan flop. The 18 chains shift together from ``scan_in[k]`` to
 ``scan_out[k]``: ports 4p + j are chain j of partition ``u_part<p>``, and
-ports 16 and 17 are the top's own chains. The chain lengths of run ``rel5``,
+ports 16 and 17 are the top's own chains. The chain lengths of run ``rel7``,
 traced on the final netlists of both levels:
 
 .. list-table::
@@ -394,18 +394,18 @@ Hand-off views
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those
 of the partition to ``build/beam_partition/handoff/``. ``manifest.csv`` in each
 folder lists every file with its size, SHA-256, source and run. The
-manifests of release 1.1 name the final layouts of run ``rel5``. Both hand-off
+manifests of release 1.2 name the final layouts of run ``rel7``. Both hand-off
 SDCs passed their check. The top's views passed their read-back, and the
-partition's failed it by a few picoseconds at the slow corner, as below. The
+partition's failed it by a few picoseconds at every corner, as below. The
 hand-off views document describes how each is made.
 
-The partition's timing views give at most 4.4 ps more setup slack (at the
-``broadcast_in`` and ``broadcast_pass_in`` ports) and 3.6 ps more hold slack
-(at the outputs) than its netlist on the slow corner's SPEF, and at most
-3 ps more at the typical and fast corners. They interpolate their tables
-between the library's index steps and can't carry the wire of the clock
-pin's net. Where you time the partition by its views rather than by its
-netlist and SPEF, keep 5 ps of setup and hold margin at its ports.
+The partition's timing views give at most 5.5 ps more setup slack (at the
+inputs) and 4.4 ps more hold slack (at the outputs) than its netlist on the
+slow corner's SPEF, and at most 3.8 ps more at the typical and fast corners
+(run ``rel7``). They interpolate their tables between the library's index
+steps and can't carry the wire of the clock pin's net. Where you time the
+partition by its views rather than by its netlist and SPEF, keep 10 ps of
+setup and hold margin at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +439,7 @@ netlist and SPEF, keep 5 ps of setup and hold margin at its ports.
        read without a mode and without input drivers. They are written with
        the layout tool's repair aim ended, so they time the layout as
        sign-off reads it.
-     - In run ``rel5`` the views lie within -10 to +2 ps of the netlist on
+     - In run ``rel7`` the views lie within -10 to +3 ps of the netlist on
        its SPEF at every corner and at every port but ``rst_n``, ``scan_en``
        and ``test_mode``, which a path delay bounds and the comparison leaves
        out. The top's port buffers stand beside their pins, so the views of
@@ -460,7 +460,7 @@ netlist and SPEF, keep 5 ps of setup and hold margin at its ports.
        timing view was written on. The partition's SPEF of each corner comes
        with the partition's views, and is read once for each instance.
      - They hold the block's own wires only. Flat timing of both levels in
-       run ``rel5`` read each corner's sign-off SPEF of both levels.
+       run ``rel7`` read each corner's sign-off SPEF of both levels.
    * - Constraints
      - ``rossano_bf.sdc``, ``rossano_bf_clock_io.csv``,
        ``rossano_bf_sdc_check.txt``
@@ -469,8 +469,8 @@ netlist and SPEF, keep 5 ps of setup and hold margin at its ports.
        before you read it. It is checked against the committed constraints
        in every mode and corner.
      - With clock reconvergence pessimism removal on, the committed reading
-       gives the outputs up to 0.32 ns more slack at the slow corner (run
-       ``rel5``). The hand-off figures are the ones to rely on, because a
+       gives the outputs up to 0.30 ns more slack at the slow corner (run
+       ``rel7``). The hand-off figures are the ones to rely on, because a
        neighbour shares none of the block's tree.
    * - Partition constraints
      - ``beam_partition.sdc``, ``beam_partition_clock_io.csv``,
@@ -480,8 +480,8 @@ netlist and SPEF, keep 5 ps of setup and hold margin at its ports.
        each corner measured on the partition's final layout. It is checked
        against the committed SDC in every mode and corner, as the top's is.
      - With clock reconvergence pessimism removal on, the committed reading
-       gives the outputs up to 0.12 ns more slack at the slow corner (run
-       ``rel5``).
+       gives the outputs up to 0.10 ns more slack at the slow corner (run
+       ``rel7``).
 
 Not established
 ---------------

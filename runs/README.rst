@@ -283,6 +283,15 @@ DRC the detailed router's count.
      - 0
      - 628,528
      - 35,284
+   * - ``rel7``
+     - GDS, partition PASS, top OPEN (mutants); release run of release 1.2
+     - +0.538
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 628,528
+     - 35,284
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -293,11 +302,13 @@ beside their pins, and ``rel5``, the whole run with them, gave release 1.1 its
 figures. ``top-pb2`` tried a larger clock lead for the partial stations.
 ``rel6`` ran the whole design on the partition of ``area-t1`` and failed two
 of the project's steps. Its layouts were not kept, and release 1.1 stands.
-``area-t2`` built the top on the partition with the new reset budget.
+``area-t2`` built the top on the partition with the new reset budget, and
+``rel7``, the whole run from an empty build on that commit's successor, gave
+release 1.2 its figures with the same layouts.
 ``mut8`` ran the top's mutants alone and repeated their proofs' analyses
 with longer processor limits (``runs/mut8.rst``); it has no layout.
 The top's rows give its own figures, with the partition's in
-``runs/rel3.rst`` and ``runs/rel5.rst``.
+``runs/rel3.rst``, ``runs/rel5.rst`` and ``runs/rel7.rst``.
 
 ``top-place`` held the broadcast launch registers in a band on the strip's
 centre line. ``top-lane`` dropped that band, kept a lane free of cells along

@@ -628,7 +628,9 @@ The release run ``rel3`` (commit ``997116a``) ran the same count inside
 partial stations' own clock branch and the partition's views written as
 sign-off reads the layout. Run ``rel5`` (commit ``cd5a01a``) ran it again
 with the top's port buffers beside their pins, on the same partition layout.
-``doc/generated/cell_causes.rst`` now holds rel5's tables.
+Run ``rel7`` (commit ``8792504``) ran it on the partition with the reset's
+new budget (``runs/area-t2.rst``) and the top built on it.
+``doc/generated/cell_causes.rst`` now holds rel7's tables.
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +642,8 @@ with the top's port buffers beside their pins, on the same partition layout.
      - Placed, without fill, tap and decap, ``rel5``
      - Crosstalk buffers placed, at least, ``rel3``
      - Crosstalk buffers placed, at least, ``rel5``
+     - Placed, without fill, tap and decap, ``rel7``
+     - Crosstalk buffers placed, at least, ``rel7``
    * - beam_partition
      - 4
      - 20,389
@@ -647,20 +651,26 @@ with the top's port buffers beside their pins, on the same partition layout.
      - 33,453
      - 415
      - 415
+     - 32,570
+     - 482
    * - rossano_bf
      - 1
-     - 25,213
+     - 25,213 (``rel7``: 25,237)
      - 35,150
      - 35,646
      - 1,021
      - 883
+     - 35,284
+     - 895
    * - Whole design
      -
-     - 106,769
+     - 106,769 (``rel7``: 106,793)
      - 168,962
      - 169,458
      - 2,681
      - 2,543
+     - 165,564
+     - 2,823
 
 The whole design places 2.04 times the specification's estimate in both runs.
 The partition grew by 3,352 placed cells against the baseline. The boundary
@@ -668,7 +678,10 @@ conditions (port loads and drivers, and the port buffers beside the pins) came
 between the two runs, and the growth was not split by cause between them. In
 rel5 the top places 496 more cells than in rel3, of which the hold repair
 accounts for 19 (923 against 904 hold buffers); the rest was not split by
-cause.
+cause. In rel7 the whole design places 1.99 times the estimate: the
+partition's reset tree holds 1,185 fewer buffers than in rel5 and the
+partition 883 fewer cells in all, and the top 362 fewer, of which the hold
+repair accounts for 170 (753 against 923).
 
 On the layouts of ``rel1`` the count failed four of its checks, where the
 layout tool's lines leave part of a repair uncounted. A probe counted the
