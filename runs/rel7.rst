@@ -169,10 +169,23 @@ On this layout the partition's views are further from its netlist than on
 ``rel5`` (4.4 ps setup and 3.6 ps hold at the slow corner, only there): up to
 5.5 ps setup and 4.4 ps hold at the slow corner, and up to 3.8 ps at the
 typical and fast corners. Over all ports the views lie within -9 to +5.5 ps
-of the netlist. The path reports that traced the gap to table interpolation
-and the clock pin's net were made on the layout of ``rel5``, not on this one.
-The integration notes now ask for 10 ps of margin where the partition is
-timed by its views. Both selftests caught all of their damaged views, and
+of the netlist. Path reports at the two worst ports on this layout, with the
+hand-off SDC and SPEF of the slow corner, on the netlist and on the view,
+split the gap as on ``rel5``, with a larger share from the clock pin:
+
+* The view lumps the clock pin's net (0.1641 pF with the SDC's load) into
+  the pin, so the ``sg13g2_buf_8`` that drives ``clk`` takes 0.0947 ns in
+  place of the 0.0926 ns that it takes into the net's RC: the view's clock is
+  2.1 ps later (1.1 ps on ``rel5``). The pin's net runs about 335 um from the
+  pin to the root buffer of the tree.
+* The rest is table interpolation: 3.4 ps in the setup arc of
+  ``broadcast_in[26]`` at 0.88 ns of input transition, and 2.3 ps in the
+  clock-to-output arc of ``partial_pass_out[7]`` into 0.205 pF.
+
+A root buffer beside the clock pin would take the first part away, but not
+the second, which alone exceeds the bar at ``broadcast_in[26]``; it was not
+tried. The integration notes now ask for 10 ps of margin where the partition
+is timed by its views. Both selftests caught all of their damaged views, and
 both hand-off SDC checks passed.
 
 Release runs
