@@ -96,6 +96,17 @@ placed, SRAMs and fill apart. DRC is the marker count of the kit's rules.
      - 1,018,269
      - 52.6%
      - 32,570
+   * - ``area-t3``
+     - sign-off (GDS), PASS; ``scan_en`` timed for the test modes in the flow,
+       second build with raised port loads
+     - +0.688
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 994,491
+     - 51.4%
+     - 29,205
 
 ``l4-place`` is the first placement of the full RTL at 4 lanes without
 inferred clock gates, on a die of 1,650 x 1,425 um. ``l3-cg`` is the partition
@@ -116,8 +127,11 @@ whole. A second draw of both placements gave the opposite order, so the
 setting was taken out and the partition is again that of ``rel5``.
 ``area-t2`` gave the reset's release 70% of the period inside the partition,
 which halved its reset tree and left 883 fewer cells, and raised the
-``scan_out`` load to a later top's net. The whole runs of ``make signoff``
-are in the top's table.
+``scan_out`` load to a later top's net. ``area-t3`` timed the scan enable's
+setup paths in the flow for the test modes' period, which cut its tree from
+4,490 to about 1,400 buffers and the partition to 29,205 cells, and raised
+four port loads after its first top exceeded the ``scan_in`` load. The whole
+runs of ``make signoff`` are in the top's table.
 
 Top
 ---
@@ -292,6 +306,15 @@ DRC the detailed router's count.
      - 0
      - 628,528
      - 35,284
+   * - ``area-t3``
+     - GDS, top OPEN (mutants); second build, on the partition of ``area-t3``
+     - +0.713
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 627,216
+     - 34,875
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
