@@ -272,24 +272,20 @@ $(VIEWS)/$(LEVEL).lef: $(FINAL).odb flow/common/abstract.tcl
 	rm -f $@
 	$(call run_stage,view_abstract,STAGE_IN=$(FINAL).odb STAGE_OUT=$(VIEWS)/$(LEVEL) $(PNR) flow/common/abstract.tcl)
 
-# The views model the level as its sign-off modes constrain it, so they read the level's own constraints
-# and not a flow file that adds the flow's own exceptions.
-VIEW_SDC := constraints/$(LEVEL).sdc
-
 # Check that the sign-off run's layout is the final one before taking its extraction
 define view_rule
 $$(STAMPS)/view_$(1).sha: FORCE | $$(FINAL).odb
 	@test -f $$(call view_spef,$(1)) || { echo "views: $$(call view_spef,$(1)) is missing; run make level-signoff LEVEL=$$(LEVEL) first"; exit 1; }
 	@test "$$(VIEW_PARASITICS)" = flow || $$(PYTHON) scripts/same_layout.py --final $$(FINAL).def --signoff $$(SIGNOFF_RUN)/layout/final.def || \
 	  { echo "views: $$(SIGNOFF_RUN) signed off another layout than $$(FINAL).def"; exit 1; }
-	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(VIEW_SDC) flow/common/timing_view.tcl $$(PNR_VIEW_HOOKS) \
+	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC) flow/common/timing_view.tcl $$(PNR_VIEW_HOOKS) \
 	  $$(LAYOUT_SCRIPTS) --values "$$(TOOL_VERSIONS)" $$(VIEW_PARASITICS)
 
 $$(VIEWS)/$$(LEVEL)_$(1).lib: $$(STAMPS)/view_$(1).sha
 	mkdir -p $$(VIEWS)
 	rm -f $$@
 	$$(call run_stage,view_$(1),STAGE_IN=$$(FINAL).odb VIEW_SPEF=$$(call view_spef,$(1)) CORNER=$(1) VIEW=$$@ \
-	  SDC=$$(VIEW_SDC) $$(PNR) flow/common/timing_view.tcl)
+	  $$(PNR) flow/common/timing_view.tcl)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 

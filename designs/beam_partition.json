@@ -63,7 +63,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/beam_partition_flow.sdc"
+      "constraints/beam_partition.sdc"
     ]
   },
   "goal": null,

@@ -178,14 +178,6 @@ the partition's recovery paths 0.16 ns on their budget, so the top took about
 buffers, and in the release run ``rel7`` the same path through the
 partition pins has 1.686 ns of flat slack at the slow corner.
 
-``scan_en`` keeps 55% outside in every mode, but no sign-off mode times it,
-since each holds it constant. The partition's flow reads the functional
-period with ``scan_en`` free, and there its setup paths get the test modes'
-8.78 ns inside in place of 3.035 ns (``constraints/beam_partition_flow.sdc``,
-section Exceptions). With 3.035 ns the repair built a tree of 4,490 buffers
-for its 6,527 scan enable and 1,150 clock gate test enable pins (run
-``rel7``).
-
 .. list-table::
    :header-rows: 1
 
@@ -376,12 +368,7 @@ over those nets. The committed SDC therefore holds 0.160, 0.035, 0.200 and
 0.140 pF for these four groups, and the values above for the rest. Run
 ``rel6`` built a top that hung 0.049 pF on a ``scan_out`` net, against the
 0.024 pF of the table and the 0.035 pF then set, so ``scan_out`` now holds
-0.065 pF, 0.049 pF with 25% added and rounded up. The first top of trial
-``area-t3`` hung 0.1328 pF on a ``scan_in`` net, above its 0.120 pF, so the
-groups that it or the top of ``rel7`` came within 25% of now take the worst
-net over both tops with 25% added: ``partial_out`` 0.135 pF (0.1057 pF),
-``broadcast_in`` 0.150 pF (0.1187 pF), ``scan_en`` 0.240 pF (0.1920 pF) and
-``scan_in`` 0.170 pF (0.1328 pF). The output loads were first read with the
+0.065 pF, 0.049 pF with 25% added and rounded up. The output loads were first read with the
 partition's own pin capacitance included, which the timing view gives an
 output that also feeds the partition's logic, so ``partial_pass_out`` keeps
 the larger value of that reading (0.174 pF). The check on the sign-off
@@ -392,11 +379,9 @@ Exceptions
 ----------
 
 Both levels are timed with as few exceptions as the modes allow. Each one is
-listed below with the file that sets it and the reason written above it. No
-sign-off mode has a multicycle path, a clock group or a disabled arc at either
-level, and no exception covers a path between two registers in the functional
-mode. The one multicycle path is in the partition's flow file, on the paths
-from ``scan_en``, which every sign-off mode holds constant.
+listed below with the file that sets it and the reason written above it. There
+is no multicycle path, no clock group and no disabled arc at either level, and
+no exception covers a path between two registers in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -420,16 +405,6 @@ from ``scan_en``, which every sign-off mode holds constant.
      - The flow leaves both free so that shift paths get hold repair. They
        change only between tests or at the 20 ns test period, and every
        sign-off mode holds them by case analysis.
-   * - ``set_multicycle_path -setup 2`` and ``-hold 1`` from ``scan_en``,
-       with an input delay of 5.4676 ns
-     - ``beam_partition_flow.sdc``, flow only
-     - The partition's flow reads the functional period with ``scan_en``
-       free. ``scan_en`` changes only in the test modes, at 20 ns, where it
-       keeps 0.45 x 20 - 0.22 = 8.78 ns inside the partition; two functional
-       periods with this input delay give its setup paths exactly that,
-       2 x 7.2338 - 0.22 - 5.4676 = 8.78 ns, and its hold check stays at the
-       edge it has without the exception. Every sign-off mode holds
-       ``scan_en`` constant, so no sign-off reading has the exception.
 
 Endpoints by mode
 ~~~~~~~~~~~~~~~~~

@@ -130,7 +130,9 @@ which halved its reset tree and left 883 fewer cells, and raised the
 ``scan_out`` load to a later top's net. ``area-t3`` timed the scan enable's
 setup paths in the flow for the test modes' period, which cut its tree from
 4,490 to about 1,400 buffers and the partition to 29,205 cells, and raised
-four port loads after its first top exceeded the ``scan_in`` load. The whole
+four port loads after its first top exceeded the ``scan_in`` load. Its clean
+rebuild, ``rel8``, gave another partition layout, which failed sign-off, so
+the change was taken out again and the partition is that of ``rel7``. The whole
 runs of ``make signoff`` are in the top's table.
 
 Top
@@ -315,6 +317,16 @@ DRC the detailed router's count.
      - 0
      - 627,216
      - 34,875
+   * - ``rel8``
+     - partition sign-off FAIL (a port without its buffer); whole run of
+       ``f166159`` stopped after the top's flow, not kept
+     - not run
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -328,6 +340,8 @@ of the project's steps. Its layouts were not kept, and release 1.1 stands.
 ``area-t2`` built the top on the partition with the new reset budget, and
 ``rel7``, the whole run from an empty build on that commit's successor, gave
 release 1.2 its figures with the same layouts.
+``rel8`` was the whole run of ``area-t3``'s commit from an empty build; its
+partition failed sign-off and it was stopped (``runs/rel8.rst``).
 ``mut8`` ran the top's mutants alone and repeated their proofs' analyses
 with longer processor limits (``runs/mut8.rst``); it has no layout.
 The top's rows give its own figures, with the partition's in

@@ -28,7 +28,7 @@ partition's constraints and gives the setup paths from ``scan_en`` two
 functional periods with an input delay of 5.4676 ns, so that they get the
 test modes' 8.78 ns; the hold check stays at its edge (``-hold 1``). The
 sign-off modes, the hand-off SDC and the timing views still read
-``constraints/beam_partition.sdc`` alone, and ``make views`` now names it
+``constraints/beam_partition.sdc`` alone, and ``make views`` named it
 (``VIEW_SDC``), since the views model the partition as its modes constrain
 it. ``designs/beam_partition.json`` names the flow file as the flow's SDC.
 
@@ -175,12 +175,45 @@ margins are at ``broadcast_pass_in`` (0.160 pF against 0.1562 pF) and
 The whole design places 4 x 29,205 + 34,875 = 151,695 standard cells, 1.83
 times the specification's estimate of 83,000, against 165,564 in ``rel7``.
 
+Both levels' second-build figures were recorded and the change landed as
+``f166159``.
+
+Clean rebuild (``rel8``)
+------------------------
+
+``make signoff THREADS=8 RUN_ID=rel8`` of ``f166159`` from an empty build
+gave a partition layout other than the second build's (final DEF SHA-256
+``9075ee209df9`` against ``585e79a0410f``), and its sign-off failed one
+check:
+
+.. code-block:: text
+
+   FAIL  electrical   27 of 28 items passed, 99 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: broadcast_in[12]
+   figures: ... cell_area_um2=6.6678e+05 ... power_mw=33.781 period_ns=7.2338 setup_slack_ns=0.76756 hold_slack_ns=0.093348 ...
+   SIGNOFF FAIL beam_partition (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+In that layout ``broadcast_in[12]`` drives the data pin of
+``u_receiver.beat[12]`` and an antenna diode, with the port buffer gone: a
+repair step removed it. The flow keeps no hold on the port buffers that
+would stop that.
+
+The two builds differ because the trial's second build did not start from
+synthesis. The flow's file sources ``constraints/beam_partition.sdc``, and
+the stage stamps hash ``$(SDC)``, the flow's file, alone, so the raised loads
+in the sourced file did not rerun synthesis, whose stamp holds no flow
+setting either. The second build therefore placed the first build's netlist,
+and the clean build a netlist synthesized with the new loads (20,405 cells
+against 20,389).
+
 Decision
 --------
 
-Both changes are kept, and the second build's figures of both levels were
-recorded in ``runs/signoff.csv``. The placed utilization check's growth
-factor follows the first build (1.045). The scan enable's tree holds 1,384
-buffers in the second build. The power of the partition rose with its clock
-(1.70 ns of insertion against 1.66 ns in ``rel7``); the scan enable's saving
-is in cells, not in power, since it toggles only in the test modes.
+The change was taken out again: the partition and the top are those of
+``rel7``, release 1.2 stands, and ``runs/signoff.csv`` holds ``rel7``'s
+figures again. The trial's gain is large (3,283 cells a partition in the
+first build, the scan enable's tree from 4,490 to about 1,400 buffers), so
+it is the next area job, with three additions before it is tried again:
+the stage stamps hash every constraint file that the flow's file sources,
+the port buffers are held against removal by the repairs, and the whole
+run from an empty build decides, not a build that reuses stages.

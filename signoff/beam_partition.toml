@@ -42,7 +42,7 @@ driver = "sg13g2_buf_1"
 [[timing.port]]
 name = ["partial_out*"]
 output_pct = [0, 55]
-load_ff = 135
+load_ff = 115
 
 [[timing.port]]
 name = ["partial_pass_out*"]

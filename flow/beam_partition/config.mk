@@ -1,8 +1,5 @@
 # beam_partition settings by stage
 
-# Constraints of the flow: the partition's, with the scan enable timed for the test modes
-export SDC := constraints/beam_partition_flow.sdc
-
 # Synthesis
 export MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export RESET_PORT := rst_n
@@ -25,10 +22,9 @@ export DIE_HEIGHT := 1185
 export CORE_MARGIN := 2
 export UTILIZATION := 52
 export UTILIZATION_TOLERANCE := 2
-# Clock tree, timing and hold repair add about 4.5% of cell area after placement, with the reset's and
-# the scan enable's budgets of runs/area-t2.rst and runs/area-t3.rst (664,497 um2 final against
-# 635,702 um2 placed, area-t3's first build).
-export FINAL_CELL_GROWTH := 1.045
+# Clock tree, timing and hold repair add about 7.6% of cell area after placement, since the placement
+# keeps little repair on the reset tree (688,238 um2 final against 639,714 um2 placed, runs/area-t2.rst).
+export FINAL_CELL_GROWTH := 1.076
 
 # Macro rows, west to east by unit, and the keep-outs around them
 export MACRO_ROW_NORTH := sample_store
