@@ -93,3 +93,14 @@ reason = "the state register holds one of six codes from reset on, and no input 
 # size, so they are left out as they are at a release.
 [decks]
 extra_rules = false
+
+# Activity against the plan: the top bench with the monitor of tb/activity_monitor.sv bound to every
+# clock gate and SRAM, which counts gated clock edges and SRAM selects in each whole sample period
+# against the figures of the design plan's activity section. It reaches inside the design, which the
+# main bench may not, so it stands as an extra bench: it counts for coverage and mutants, but not at
+# a release. Runs that reset mid-period or load tables are left out, since their periods are not whole.
+[[extra_bench]]
+top = "rossano_bf_tb"
+files = ["tb/bench_pkg.sv", "tb/activity_monitor.sv", "tb/register_driver.sv", "tb/lobe_checker.sv", "tb/rossano_bf_tb.sv"]
+defines = ["ROSSANO_ACTIVITY"]
+plusargs = ["+test=workload", "+test=strobe_min", "+test=backpressure", "+test=cancel", "+test=srp"]

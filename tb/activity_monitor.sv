@@ -45,6 +45,7 @@ package activity_pkg;
   int window_power_reads [int];
   int window_adapting [int];
   int checks [KINDS];
+  int whole = 0;
 
   // Compare one period's count of one instance with the plan.
   function automatic void check(string path, kind_t kind, int period, int count);
@@ -103,6 +104,27 @@ package activity_pkg;
       endcase
     end
     return UNKNOWN;
+  endfunction
+
+  // Report the counts checked at the end of a run, and fail it if any kind
+  // went unchecked in a whole sample period. Returns 1 on a failure.
+  function automatic int report();
+    int    missing;
+    kind_t kind;
+    missing = 0;
+    for (int i = 0; i < KINDS; i++) begin
+      kind = kind_t'(i);
+      $display("activity: %s checked %0d times", kind.name(), checks[i]);
+      if (checks[i] != INSTANCES[i] * whole) begin
+        missing++;
+      end
+    end
+    if (whole < 2 || missing != 0) begin
+      $display("ACTIVITY FAIL: %0d whole sample periods, %0d kinds not checked in every one", whole, missing);
+      return 1;
+    end
+    $display("ACTIVITY PASS: %0d whole sample periods", whole);
+    return 0;
   endfunction
 
 endpackage
@@ -204,7 +226,6 @@ module activity_tracker (
   bit table_inside;
   bit table_before;
   int power_reads;
-  int whole;
 
   initial begin
     strobes = 0;
@@ -213,7 +234,6 @@ module activity_tracker (
     table_inside = 1'b0;
     table_before = 1'b0;
     power_reads = 0;
-    whole = 0;
     if ($test$plusargs("strobe_after_reset")) begin
       $error("the activity counts take every strobe at the port as counted, run them without +strobe_after_reset");
     end
@@ -251,25 +271,6 @@ module activity_tracker (
           window++;
         end
       end
-    end
-  end
-
-  // Report the counts checked, and fail a run in which any kind went unchecked.
-  final begin
-    int    missing;
-    kind_t kind;
-    missing = 0;
-    for (int i = 0; i < KINDS; i++) begin
-      kind = kind_t'(i);
-      $display("activity: %s checked %0d times", kind.name(), checks[i]);
-      if (checks[i] != INSTANCES[i] * whole) begin
-        missing++;
-      end
-    end
-    if (whole < 2 || missing != 0) begin
-      $display("ACTIVITY FAIL: %0d whole sample periods, %0d kinds not checked in every one", whole, missing);
-    end else begin
-      $display("ACTIVITY PASS: %0d whole sample periods", whole);
     end
   end
 endmodule

@@ -4,8 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 # These runs add tb/activity_monitor.sv and tb/drop_preset.sv to the top
-# testbench. Both reach inside the design, which the sign-off bench may not,
-# so they are built here on the RTL and are not part of the sign-off runs.
+# testbench. Both reach inside the design, which the sign-off bench may not.
+# The activity monitor also runs in the sign-off configuration as an extra
+# bench, which counts for coverage and mutants but not at a release; the drop
+# preset deposits into the RTL's counters by name, so it builds only here.
 BUILD=${BUILD:-build/tb_inside}
 PERIOD_NS=7.2338
 RUNS=(
@@ -36,7 +38,7 @@ mkdir -p "$BUILD/logs"
 rm -f "$BUILD/obj/rossano_bf_tb"
 echo "building the bench with the activity monitor and the drop preset in $BUILD"
 if ! tools/two_state_build.sh --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+    -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL -DROSSANO_ACTIVITY --x-initial unique --x-assign unique \
     --top-module rossano_bf_tb -Mdir "$BUILD/obj" -o rossano_bf_tb \
     "${SOURCES[@]}" tb/activity_monitor.sv tb/drop_preset.sv \
     "$SRAM"/RM_IHPSG13_1P_{256x64,64x64,256x32,256x48}_c2_bm_bist.v \

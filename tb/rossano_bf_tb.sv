@@ -416,6 +416,10 @@ module rossano_bf_tb;
       end
     end
 
+`ifdef ROSSANO_ACTIVITY
+    // the extra bench's activity counts against the design plan
+    run_errors += activity_pkg::report();
+`endif
     $display("errors: %0d register, %0d lobe, %0d unknown output, %0d run",
              register_errors, lobe_errors, unknown_errors, run_errors);
     if (register_errors + lobe_errors + unknown_errors + run_errors == 0) begin
