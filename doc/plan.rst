@@ -654,7 +654,14 @@ shortest sample period long, the monitor counts each instance's gated clock
 edges and selects and fails the run on any count that differs from the
 tables. The canceller counts must also agree on the number of adapting lobes.
 Run ``workload`` checked 58 such periods at the nominal 2,880 cycles, and runs
-``backpressure`` and ``strobe_min`` 10 and 5 periods at the shortest 1,600.
-The monitor reaches inside the design, which the sign-off testbench may not,
-so these runs are made on the RTL by ``tb/inside_checks.sh`` and are not part
-of the sign-off bench, its netlist runs or its mutant count.
+``backpressure`` and ``strobe_min`` 10 and 5 periods at the shortest 1,600;
+runs ``cancel`` and ``srp`` of the sign-off extra bench checked 198 and 58 (the
+coverage build of run ``mut10``).
+The monitor reaches inside the design, which the sign-off configuration's
+main bench may not. It therefore stands there as an extra bench: the top
+testbench built with the monitor, in runs ``workload``, ``strobe_min``,
+``backpressure``, ``cancel`` and ``srp``, which the sign-off command counts
+for coverage and mutants but not at a release, and which it does not run on
+the netlists. In run ``mut10`` it caught the mutant that selects a direction
+grid while idle and the one that holds a lane clock gate open, each with a
+count that differs from these tables (``runs/mut10.rst``).
