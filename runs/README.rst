@@ -327,6 +327,26 @@ DRC the detailed router's count.
      -
      -
      -
+   * - ``rel9``
+     - GDS, partition PASS, top OPEN (mutants); whole run of ``dc1f8bf`` on a
+       new machine, the layouts of ``rel7`` byte for byte
+     - +0.538
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 628,528
+     - 35,284
+   * - ``rel10``
+     - GDS, partition PASS, top PASS; whole run of ``f3aea8d``, with the
+       activity monitor as an extra bench, the layouts of ``rel7``
+     - +0.538
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 628,528
+     - 35,284
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -344,6 +364,12 @@ release 1.2 its figures with the same layouts.
 partition failed sign-off and it was stopped (``runs/rel8.rst``).
 ``mut8`` ran the top's mutants alone and repeated their proofs' analyses
 with longer processor limits (``runs/mut8.rst``); it has no layout.
+``rel9`` rebuilt the head of release 1.2 on a new machine and gave the
+layouts and figures of ``rel7`` again (``runs/rel9.rst``). ``mut9`` ran the
+top's mutants with the main bench alone again, 25 of 30 as before, and
+``mut10`` with the activity monitor as an extra bench, 27 of 30 (``runs/mut9.rst``,
+``runs/mut10.rst``); neither has a layout. ``rel10``, the whole run with the
+extra bench, gave both levels SIGNOFF PASS (``runs/rel10.rst``).
 The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst``, ``runs/rel5.rst`` and ``runs/rel7.rst``.
 

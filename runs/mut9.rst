@@ -15,7 +15,8 @@ What ran
 ``dc1f8bf``, whose configuration has no extra bench, in its own output
 folder, 606 s. This is what the mutant check counts at a release, where an
 extra bench does not count; the command refuses ``--release`` with
-``--only``, so the release bar was read from this run.
+``--only``, so the release bar was read from this run; the release run of
+``rel10`` later gave the same count (``runs/rel10.rst``).
 
 Results
 -------
