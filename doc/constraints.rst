@@ -600,12 +600,35 @@ modes at the slow corner.
      - +0.091 ns
      -
      -
+   * - ``rel10``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.568 ns
+     - +0.091 ns
+     - 64,683
+     - 0
+   * - ``rel10``
+     - Top, sign-off
+     - SIGNOFF PASS
+     - +0.538 ns
+     - +0.103 ns
+     - 45,126
+     - 13,018
+   * - ``rel10``
+     - Top and partitions flat, each corner's sign-off extraction
+     - no failing endpoint in any mode or corner
+     - +0.568 ns
+     - +0.091 ns
+     -
+     -
 
 The release run ``rel5`` had the partition's boundary conditions of the
 section above, with the input loads raised after the boundary check of
 ``c9258f2`` (``runs/closure.rst``), and the partition's worst setup there was
 the ``rst_n`` recovery path. The release run ``rel7`` adds the reset's budget
-of 30% outside and the ``scan_out`` load of 0.065 pF. Its boundary check on
+of 30% outside and the ``scan_out`` load of 0.065 pF. Run ``rel10`` rebuilt
+the layouts of ``rel7`` byte for byte, with the same timing; its top passes
+sign-off, since its mutants are now caught by an extra bench as well. Its boundary check on
 the top's extraction at the slow corner passed every group, with the least
 margin at ``scan_in`` (a load of 0.120 pF against the top's worst net of
 0.1138 pF) and ``partial_out`` (0.115 pF against 0.1057 pF); ``scan_out``
