@@ -28,6 +28,8 @@ export RTL_FILES := $(call rtl_part,files)
 export RTL_INCLUDES := $(call rtl_part,inc)
 export RTL_DEFINES := $(call rtl_part,defines)
 export SDC ?= constraints/$(LEVEL).sdc
+# The stages hash every file that the constraints source, so that an edit to any of them redoes the stage
+SDC_FILES := $(shell $(PYTHON) scripts/sdc_sources.py $(SDC) || echo sdc_sources_failed)
 
 # Floorplan planner and checks, which a level's config may replace with its own
 FLOORPLAN_PLANNER ?= scripts/floorplan.py
@@ -82,7 +84,7 @@ abstract: $(ABSTRACT).lef
 # synthesis does not read
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)"; exit 1; }
-	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_FILES) $(SDC) $(BLOCK_LIBS_SLOW) \
+	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_FILES) $(SDC_FILES) $(BLOCK_LIBS_SLOW) \
 	  --values "$(TOOL_VERSIONS)" $(TOP) $(MACROS) $(SYNTH_EFFORT) $(RESET_PORT) "$(SYNTH_DONT_USE)" \
 	  "$(RTL_INCLUDES)" "$(RTL_DEFINES)" $(KIT_SETTINGS)
 
@@ -93,7 +95,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 # Floorplan: plan in Python, build in the layout tool
 $(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
-	@$(PYTHON) scripts/stamp.py $@ --files $(NETLIST) $(SDC) $(RTL_FILES) $(FLOORPLAN_PLANNER) scripts/rtl_units.py flow/common/floorplan.tcl \
+	@$(PYTHON) scripts/stamp.py $@ --files $(NETLIST) $(SDC_FILES) $(RTL_FILES) $(FLOORPLAN_PLANNER) scripts/rtl_units.py flow/common/floorplan.tcl \
 	  $(wildcard $(LEVEL_DIR)/floorplan.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
@@ -104,7 +106,7 @@ $(FLOORPLAN).odb: $(STAMPS)/floorplan.sha
 
 # Scan flop swap, ahead of the power grid
 $(STAMPS)/scan.sha: FORCE | $(FLOORPLAN).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(FLOORPLAN).def $(SDC) flow/common/scan_swap.tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(FLOORPLAN).def $(SDC_FILES) flow/common/scan_swap.tcl $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
 $(SCAN).odb: $(STAMPS)/scan.sha
@@ -113,7 +115,7 @@ $(SCAN).odb: $(STAMPS)/scan.sha
 
 # Power grid
 $(STAMPS)/pdn.sha: FORCE | $(SCAN).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(SCAN).def $(SDC) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(SCAN).def $(SDC_FILES) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
 $(PDN).odb: $(STAMPS)/pdn.sha
@@ -122,7 +124,7 @@ $(PDN).odb: $(STAMPS)/pdn.sha
 
 # Placement with scan stitching
 $(STAMPS)/place.sha: FORCE | $(PDN).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC) flow/common/place.tcl flow/common/scan_stitch.tcl \
+	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC_FILES) flow/common/place.tcl flow/common/scan_stitch.tcl \
 	  $(wildcard $(LEVEL_DIR)/place.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
@@ -132,7 +134,7 @@ $(PLACE).odb: $(STAMPS)/place.sha
 
 # Global route after placement, for congestion and wire-based timing
 $(STAMPS)/groute.sha: FORCE | $(PLACE).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def $(SDC) flow/common/groute.tcl $(wildcard $(LEVEL_DIR)/groute.tcl) $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def $(SDC_FILES) flow/common/groute.tcl $(wildcard $(LEVEL_DIR)/groute.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 
 $(GROUTE).odb: $(STAMPS)/groute.sha
@@ -144,7 +146,7 @@ CORNER_SETTINGS = $(STDCELL_LIB_FAST) $(MACRO_LIBS_FAST)
 
 # Clock tree, then setup and hold repair against it
 $(STAMPS)/cts.sha: FORCE | $(PLACE).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def $(SDC) flow/common/cts.tcl flow/common/clock_report.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/clock_sinks.tcl) $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(PLACE).def $(SDC_FILES) flow/common/cts.tcl flow/common/clock_report.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/clock_sinks.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS)
 
 $(CTS).odb: $(STAMPS)/cts.sha
@@ -153,7 +155,7 @@ $(CTS).odb: $(STAMPS)/cts.sha
 
 # Global and detailed route, antenna repair and fill
 $(STAMPS)/route.sha: FORCE | $(CTS).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(CTS).def $(SDC) flow/common/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl) $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(CTS).def $(SDC_FILES) flow/common/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(ANTENNA_CELL)
 
 $(ROUTE).odb: $(STAMPS)/route.sha
@@ -162,7 +164,7 @@ $(ROUTE).odb: $(STAMPS)/route.sha
 
 # Timing ECO on the routed design, which gives the final layout
 $(STAMPS)/eco.sha: FORCE | $(ROUTE).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(ROUTE).def $(SDC) flow/common/eco.tcl flow/common/clock_report.tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(ROUTE).def $(SDC_FILES) flow/common/eco.tcl flow/common/clock_report.tcl $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(ANTENNA_CELL)
 
 $(FINAL).odb: $(STAMPS)/eco.sha
@@ -278,7 +280,7 @@ $$(STAMPS)/view_$(1).sha: FORCE | $$(FINAL).odb
 	@test -f $$(call view_spef,$(1)) || { echo "views: $$(call view_spef,$(1)) is missing; run make level-signoff LEVEL=$$(LEVEL) first"; exit 1; }
 	@test "$$(VIEW_PARASITICS)" = flow || $$(PYTHON) scripts/same_layout.py --final $$(FINAL).def --signoff $$(SIGNOFF_RUN)/layout/final.def || \
 	  { echo "views: $$(SIGNOFF_RUN) signed off another layout than $$(FINAL).def"; exit 1; }
-	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC) flow/common/timing_view.tcl $$(PNR_VIEW_HOOKS) \
+	@$$(PYTHON) scripts/stamp.py $$@ --files $$(FINAL).def $$(call view_spef,$(1)) $$(SDC_FILES) flow/common/timing_view.tcl $$(PNR_VIEW_HOOKS) \
 	  $$(LAYOUT_SCRIPTS) --values "$$(TOOL_VERSIONS)" $$(VIEW_PARASITICS)
 
 $$(VIEWS)/$$(LEVEL)_$(1).lib: $$(STAMPS)/view_$(1).sha

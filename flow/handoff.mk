@@ -67,7 +67,7 @@ $(foreach suffix,gds v,$(eval $(call handoff_copy,$(suffix))))
 
 # Abstract of the final layout
 $(HANDOFF_STAMPS)/lef.sha: FORCE | $(HANDOFF_LAYOUT)
-	@$(PYTHON) scripts/stamp.py $@ --files $(HANDOFF_LAYOUT) $(SDC) flow/common/abstract.tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ --files $(HANDOFF_LAYOUT) $(SDC_FILES) flow/common/abstract.tcl $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(KIT_SETTINGS)
 
 $(HANDOFF)/$(LEVEL).lef: $(HANDOFF_STAMPS)/lef.sha
@@ -93,7 +93,7 @@ HANDOFF_ARRIVAL_SKIP := $(CLOCK_PORT) $(RESET_PORT) $(SCAN_ENABLE) test_mode
 
 define handoff_arrival
 $(HANDOFF_STAMPS)/arrival_$(1).sha: FORCE | $(HANDOFF_LAYOUT) $(HANDOFF_SIGNOFF_LAYOUT)
-	@$(PYTHON) scripts/stamp.py $$@ --files $(HANDOFF_LAYOUT) $(call handoff_spef,$(1)) $(SDC) flow/common/handoff_arrival.tcl \
+	@$(PYTHON) scripts/stamp.py $$@ --files $(HANDOFF_LAYOUT) $(call handoff_spef,$(1)) $(SDC_FILES) flow/common/handoff_arrival.tcl \
 	  $(LAYOUT_SCRIPTS) $(call handoff_libs,$(1)) --values "$(TOOL_VERSIONS)" "$(HANDOFF_ARRIVAL_SKIP)"
 
 $(HANDOFF_WORK)/arrival_$(1).csv: $(HANDOFF_STAMPS)/arrival_$(1).sha
@@ -107,7 +107,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arrival,$(corner))))
 # generator copies in, so every constraint file is hashed.
 HANDOFF_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(corner).csv)
 $(HANDOFF_STAMPS)/sdc.sha: FORCE | $(HANDOFF_ARRIVALS)
-	@$(PYTHON) scripts/stamp.py $@ --files $(HANDOFF_BODY) $(SDC) $(wildcard constraints/*.sdc) scripts/handoff_sdc.py \
+	@$(PYTHON) scripts/stamp.py $@ --files $(HANDOFF_BODY) $(SDC_FILES) $(wildcard constraints/*.sdc) scripts/handoff_sdc.py \
 	  $(HANDOFF_ARRIVALS) --values $(FINAL) $(SIGNOFF_RUN)
 
 $(HANDOFF)/$(LEVEL).sdc: $(HANDOFF_STAMPS)/sdc.sha
@@ -120,7 +120,7 @@ $(HANDOFF)/$(LEVEL)_clock_io.csv: $(HANDOFF)/$(LEVEL).sdc
 
 # The hand-off constraints must read clean on the final layout and give the committed constraints' port
 # slacks in every mode and corner, each corner on its own extraction
-HANDOFF_CHECK_INPUTS = $(HANDOFF)/$(LEVEL).sdc $(SDC) $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)_$(mode).sdc) \
+HANDOFF_CHECK_INPUTS = $(HANDOFF)/$(LEVEL).sdc $(SDC_FILES) $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)_$(mode).sdc) \
   $(HANDOFF_LAYOUT) $(HANDOFF_SPEFS) scripts/check_handoff_sdc.py scripts/check_constraints_log.py \
   flow/common/handoff_check.tcl $(LAYOUT_SCRIPTS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner)))
 HANDOFF_CHECK_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,$(corner)))
@@ -145,7 +145,7 @@ handoff-selftest: $(HANDOFF)/$(LEVEL)_sdc_check.txt
 	  --spef slow=$(call handoff_spef,slow) --out $(HANDOFF_WORK)/selftest)
 else
 $(HANDOFF_STAMPS)/sdc.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --files $(SDC)
+	@$(PYTHON) scripts/stamp.py $@ --files $(SDC_FILES)
 
 $(HANDOFF)/$(LEVEL).sdc: $(HANDOFF_STAMPS)/sdc.sha
 	mkdir -p $(HANDOFF)

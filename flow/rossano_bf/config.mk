@@ -3,7 +3,7 @@
 # Partition views
 # The partition is hardened first, and its abstract and timing views stand in for its RTL from
 # synthesis on. Its GDS replaces the abstract in the top's GDS.
-PARTITION_VIEWS ?= build/beam_partition
+PARTITION_VIEWS ?= $(BUILD_ROOT)/beam_partition
 export BLOCK_LEFS := $(PARTITION_VIEWS)/views/beam_partition.lef
 export BLOCK_LIBS_SLOW := $(PARTITION_VIEWS)/views/beam_partition_slow.lib
 export BLOCK_LIBS_TYP := $(PARTITION_VIEWS)/views/beam_partition_typ.lib
