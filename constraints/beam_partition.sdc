@@ -100,3 +100,18 @@ set_input_delay {*}$outside -max $input_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max $output_budget $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
+
+# Test controls in the flow
+# Without a mode, give scan_en and test_mode the test protocol's timing instead of the functional period.
+# The tester changes them at most 30% of the 20 ns test period after an active edge at the top's ports,
+# so they reach this pin by the partition's input share of that period and have the rest to settle. They
+# change long after every register's clock edge, so their hold check is cut. Every sign-off mode holds
+# both by case analysis. The timing views keep the plain arcs, which the top bounds in its own flow.
+if {![info exists mode] && !([info exists timing_view] && $timing_view)} {
+    set test_period 20.0
+    set test_control_delay [expr {$input_share * $test_period}]
+    set test_controls [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -max $test_control_delay $test_controls
+    set_max_delay -ignore_clock_latency $test_period -from $test_controls
+    set_false_path -hold -from $test_controls
+}

@@ -1,5 +1,6 @@
 # Beamformer partition scan capture mode
 
+set mode capture
 set clock_period 20.0
 
 # Capture through the functional paths

@@ -1,5 +1,6 @@
 # Beamformer partition functional mode
 
+set mode func
 set clock_period 7.2338
 
 # Hold the scan enable inactive, as in normal operation

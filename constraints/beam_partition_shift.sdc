@@ -1,5 +1,6 @@
 # Beamformer partition scan shift mode
 
+set mode shift
 set clock_period 20.0
 
 # Shift through the chains

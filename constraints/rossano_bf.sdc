@@ -62,13 +62,6 @@ set_output_delay {*}$outside -max $register_budget $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
 # Test ports
-# scan_en and test_mode change only between tests or at the test modes' 20 ns period, and every mode
-# holds them by case analysis. The flow reads this file alone, with both free so that shift paths get
-# hold repair, and bounds their own paths to that period without a hold check, as it does rst_n's.
-if {![info exists mode]} {
-    set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_en test_mode}]
-    set_false_path -hold -from [get_ports {scan_en test_mode}]
-}
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set test_budget [expr {$default_share * $clock_period}]
@@ -76,6 +69,20 @@ set_input_delay {*}$outside -max $test_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
+
+# Test controls in the flow
+# Without a mode, give scan_en and test_mode the test protocol's timing instead of the functional period.
+# The tester changes them at most 30% of the 20 ns test period after an active edge, and they have the
+# rest of that period to settle, through the partitions' pins too. They change long after every
+# register's clock edge, so their hold check is cut. Every sign-off mode holds both by case analysis.
+if {![info exists mode]} {
+    set test_period 20.0
+    set test_control_delay [expr {$default_share * $test_period}]
+    set test_controls [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -max $test_control_delay $test_controls
+    set_max_delay -ignore_clock_latency $test_period -from $test_controls
+    set_false_path -hold -from $test_controls
+}
 
 # Asynchronous reset
 # Bound rst_n to the test modes' 20 ns period on its way to every register that it clears, and drop its

@@ -85,12 +85,6 @@ set_output_delay -clock clk_io -max $register_budget $register_outputs
 set_output_delay -clock clk_io -min 0.0 $register_outputs
 
 # Test ports
-# Without a mode, bound scan_en and test_mode to the test modes' 20 ns period and drop their hold check.
-# They change only between tests or at that period, and every mode holds them by case analysis.
-if {![info exists mode]} {
-    set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_en test_mode}]
-    set_false_path -hold -from [get_ports {scan_en test_mode}]
-}
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set test_budget [expr {$default_share * $clock_period}]
@@ -98,6 +92,18 @@ set_input_delay -clock clk_io -max $test_budget $test_inputs
 set_input_delay -clock clk_io -min 0.0 $test_inputs
 set_output_delay -clock clk_io -max $test_budget $test_outputs
 set_output_delay -clock clk_io -min 0.0 $test_outputs
+
+# Test controls without a mode
+# Give scan_en and test_mode the test protocol's timing: a change at most 30% of the 20 ns test period
+# after an active edge, settled by the next one, and no hold check. Every mode holds both by case analysis.
+if {![info exists mode]} {
+    set test_period 20.0
+    set test_control_delay [expr {$default_share * $test_period}]
+    set test_controls [get_ports {scan_en test_mode}]
+    set_input_delay -clock clk_io -max $test_control_delay $test_controls
+    set_max_delay -ignore_clock_latency $test_period -from $test_controls
+    set_false_path -hold -from $test_controls
+}
 
 # Asynchronous reset
 # Bound rst_n to the test modes' 20 ns period on its way to every register that it clears, and drop its

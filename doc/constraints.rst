@@ -34,13 +34,15 @@ Modes and files
      - ``scan_en`` = 0
      - ``rossano_bf_capture.sdc``, ``beam_partition_capture.sdc``
 
-A mode file sets ``clock_period`` and the case analysis, and then sources the
-common file of its level (``rossano_bf.sdc`` or ``beam_partition.sdc``).
-Sign-off reads the mode files. The flow reads the common file alone, which
-falls back to the functional period and leaves ``scan_en`` and ``test_mode``
-free, so that the shift paths are timed and get hold repair in the same run.
-Nothing inside the partition reads ``test_mode``, so the partition's mode files
-set only ``scan_en``.
+A mode file sets ``mode``, ``clock_period`` and the case analysis, and then
+sources the common file of its level (``rossano_bf.sdc`` or
+``beam_partition.sdc``). Sign-off reads the mode files. The flow reads the
+common file alone, which falls back to the functional period and leaves
+``scan_en`` and ``test_mode`` free, so that the shift paths are timed and get
+hold repair in the same run. Without a mode, both levels then time the paths
+of ``scan_en`` and ``test_mode`` themselves as the test protocol drives them
+(see Test controls in the flow below). Nothing inside the partition reads
+``test_mode``, so the partition's mode files set only ``scan_en``.
 
 Every mode uses the same clock settings:
 
@@ -149,6 +151,60 @@ reset as ``"sync": false`` at both levels, since every register takes it on its
 asynchronous reset pin.
 A synchronous reset would be ``"sync": true``, and sign-off would fail that
 claim against this RTL.
+
+Test controls in the flow
+-------------------------
+
+The tester drives ``scan_en`` and ``test_mode`` at the 20 ns period of the
+test modes. It changes either of them at most 6.0 ns after an active clock
+edge at the top's ports, 30% of the period as for every other test port, and
+the change must have settled at every register by the next active edge. Every
+sign-off mode holds both by case analysis, so no mode times their own paths.
+The flow reads each level without a mode, with both free, and times these
+paths from that protocol instead of from the functional period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Input delay of ``scan_en`` and ``test_mode``
+     - Bound on their paths
+     - Time to settle before the next edge
+   * - Top
+     - 0.30 x 20 = 6.0 ns
+     - ``set_max_delay -ignore_clock_latency 20.0``
+     - 14.0 ns
+   * - Partition
+     - 0.55 x 20 = 11.0 ns
+     - ``set_max_delay -ignore_clock_latency 20.0``
+     - 9.0 ns
+
+A partition pin sees the change by 11.0 ns, its input share of the test
+period, which leaves the top's route 5.0 ns and the partition 9.0 ns, each
+less the setup uncertainty. The input delay counts from the mean clock
+arrival, as for every port, so the partition's flow leaves a little less than
+that inside. The hold checks of both controls are cut at both levels. The
+tester changes them 6.0 ns after the edge, later than the last register's
+clock edge and hold time (the flat clock insertion reaches 3.55 ns at the slow
+corner in run ``rel10``), so no register can take the new value at the edge
+before it. The timing views of the partition keep the plain arcs of these
+pins, which the top's bound then covers.
+
+The check of these exceptions is the scan shift simulation of each level's
+final netlist (``make scan-shift``). It drives the protocol: it shifts a
+pattern through every chain, lets ``scan_en`` fall at the latest time that the
+exception allows after an edge, captures once, raises ``scan_en`` again and
+shifts a second pattern through. At every active edge it asserts that a change
+of ``scan_en`` or ``test_mode`` at the level's ports came at least the time to
+settle before it, 14.0 ns at the top and 9.0 ns in the partition. It reads both
+figures from the level's constraints. Its selftest lets ``scan_en`` fall one
+functional period (7.2338 ns) before the capture edge, which must fail the
+assertion.
+
+Until release 1.3 the partition's flow timed both controls at 45% of the
+functional period, 3.035 ns after the uncertainty, for 6,527 scan enable pins
+and 1,150 clock gate test enable pins, and its setup repair built a scan
+enable tree of 4,490 buffers (run ``rel10``).
 
 Partition port budgets
 ----------------------
@@ -400,11 +456,15 @@ no exception covers a path between two registers in the functional mode.
      - ``rossano_bf.sdc``
      - The release is synchronized, or comes with the clock stopped.
    * - ``set_max_delay -ignore_clock_latency 20.0`` and
-       ``set_false_path -hold`` from ``scan_en`` and ``test_mode``
-     - ``rossano_bf.sdc``, flow only (no mode set)
+       ``set_false_path -hold`` from ``scan_en`` and ``test_mode``, with an
+       input delay of the level's share of 20 ns
+     - ``rossano_bf.sdc`` and ``beam_partition.sdc``, flow only (no mode
+       set), and the hand-off SDC without a mode
      - The flow leaves both free so that shift paths get hold repair. They
-       change only between tests or at the 20 ns test period, and every
-       sign-off mode holds them by case analysis.
+       change only in the test modes, at most 6.0 ns after an edge of the
+       20 ns test clock, and every sign-off mode holds them by case analysis
+       (see Test controls in the flow). The scan shift simulation asserts
+       that timing.
 
 Endpoints by mode
 ~~~~~~~~~~~~~~~~~
