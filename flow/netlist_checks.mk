@@ -18,15 +18,17 @@ $(2) 2>&1 | tee $(NETLIST_CHECKS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(NETLIST_CHECKS)/$(1)_runtime.txt
 endef
 
-# Every chain of the level, and at the top every chain through the partitions
+# Every chain of the level, and at the top every chain through the partitions, shifted around one capture
+# with the test controls timed as the level's constraints allow
 scan-shift:
 	$(call netlist_check,scan_shift,$(PYTHON) tests/scan_shift/scan_shift.py --level $(LEVEL) --netlist $(FINAL).v \
-	  $(addprefix --block ,$(BLOCK_NETLISTS)) --build $(NETLIST_CHECKS)/scan_shift)
+	  $(addprefix --block ,$(BLOCK_NETLISTS)) --sdc $(SDC) --build $(NETLIST_CHECKS)/scan_shift)
 
-# Damaged copies of the final netlist must fail the scan shift
+# Damaged copies of the final netlist, and a scan enable that falls too late, must fail the scan shift
 scan-shift-selftest:
 	$(call netlist_check,scan_shift_selftest,$(PYTHON) tests/scan_shift/selftest.py --level $(LEVEL) --netlist $(FINAL).v \
-	  $(addprefix --block ,$(BLOCK_NETLISTS)) --build $(NETLIST_CHECKS)/scan_shift_selftest)
+	  $(addprefix --block ,$(BLOCK_NETLISTS)) --sdc $(SDC) \
+	  --build $(NETLIST_CHECKS)/scan_shift_selftest)
 
 # Latency of every bus between the top and the partitions, in cycles
 bus-latency:

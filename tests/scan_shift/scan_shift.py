@@ -3,10 +3,13 @@
 
 import argparse
 import json
+import math
 import os
 import re
+import signal
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -44,6 +47,87 @@ def level_settings(level, build):
         if not values.get(name):
             raise RuntimeError(f"{name} is not set for {level}")
     return values
+
+
+# Test control timing from the constraints
+
+SDC_READER = """\
+namespace eval reader {
+    variable sdc [lindex $argv 0]
+    variable names [lrange $argv 1 end]
+}
+
+# Turn every timing command into a no-op
+proc unknown {args} {
+    return {}
+}
+
+# Skip sign-off's SDC helper library. Its procedures query the timing graph, which is not there, and the
+# stub answers for them instead.
+rename source reader::source
+proc source {args} {
+    if {[string match /opt/signoff/* [file normalize [lindex $args end]]]} {
+        return
+    }
+    uplevel 1 [list reader::source {*}$args]
+}
+
+# Read the constraints as the flow does, without a mode
+reader::source $reader::sdc
+foreach reader::name $reader::names {
+    if {[info exists ::$reader::name]} {
+        puts "value $reader::name [set ::$reader::name]"
+    } else {
+        puts "missing $reader::name"
+    }
+}
+"""
+
+
+def constraint_values(sdc, names, build):
+    """Numeric variables that an SDC sets when tclsh reads it with every timing command stubbed."""
+    script = os.path.join(build, "sdc_values.tcl")
+    with open(script, "w") as out:
+        out.write(SDC_READER)
+    try:
+        result = subprocess.run(["tclsh", script, sdc] + list(names), cwd=ROOT, capture_output=True, text=True,
+                                timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise RuntimeError(f"reading {sdc} in tclsh: {error}")
+    if result.returncode != 0:
+        trace = result.stderr.strip().splitlines() or ["no message"]
+        places = [line.strip() for line in trace if line.strip().startswith("(file") and script not in line]
+        raise RuntimeError(f"reading {sdc} in tclsh failed: {'; '.join(trace[:1] + places[:1])}")
+    values = {}
+    for line in result.stdout.splitlines():
+        words = line.split(None, 2)
+        if len(words) == 3 and words[0] == "value" and words[1] in names:
+            values[words[1]] = words[2]
+    for name in names:
+        if name not in values:
+            raise RuntimeError(f"{sdc} sets no {name} when read without a mode")
+        try:
+            number = float(values[name])
+        except ValueError:
+            number = math.nan
+        if not math.isfinite(number):
+            raise RuntimeError(f"{name} in {sdc} is '{values[name]}', not a number")
+        values[name] = number
+    return values
+
+
+def control_timing(sdc, build):
+    """Test period, control delay and lead of a level's constraints, in picoseconds."""
+    values = constraint_values(sdc, ("test_period", "test_control_delay"), build)
+    period = round(values["test_period"] * 1000)
+    delay = round(values["test_control_delay"] * 1000)
+    lead = period - delay
+    if lead <= 0:
+        raise RuntimeError(f"{sdc}: test_period {values['test_period']} ns less test_control_delay "
+                           f"{values['test_control_delay']} ns leaves no lead")
+    if delay <= 0:
+        raise RuntimeError(f"{sdc}: test_control_delay {values['test_control_delay']} ns does not follow the edge")
+    return period, delay, lead
 
 
 # Structural netlist reading
@@ -270,7 +354,7 @@ def trace_chain(nets, cells, sinks, scan_masters, scan_in, scan_out, port, visit
 
 # Bench files
 
-def write_bench_files(build, module, chains, settings, test_mode):
+def write_bench_files(build, module, chains, settings, test_mode, protocol, watched):
     scan_in, scan_out = settings["SCAN_IN"], settings["SCAN_OUT"]
     width = len(module.bits(scan_in))
     with open(os.path.join(build, "scan_chains.svh"), "w") as out:
@@ -280,7 +364,15 @@ def write_bench_files(build, module, chains, settings, test_mode):
         out.write("localparam int CHAIN_LENGTH [CHAINS] = '{%s};\n" % ", ".join(str(c[1]) for c in chains))
         out.write("localparam bit CHAIN_INVERTED [CHAINS] = '{%s};\n"
                   % ", ".join(str(c[2] % 2) for c in chains))
-    held_high = {settings["SCAN_ENABLE"], test_mode, settings["RESET_PORT"]}
+    with open(os.path.join(build, "scan_protocol.svh"), "w") as out:
+        for name, value in protocol.items():
+            out.write(f"localparam longint {name} = {value};\n")
+        out.write(f"localparam int WATCHED = {len(watched)};\n")
+        out.write("localparam longint WATCH_LEAD_PS [WATCHED] = '{%s};\n"
+                  % ", ".join(str(lead) for name, expression, lead in watched))
+        out.write("localparam string WATCH_NAME [WATCHED] = '{%s};\n"
+                  % ", ".join(f'"{name}"' for name, expression, lead in watched))
+    held_high = {settings["RESET_PORT"]}
     lines = []
     for name, kind in module.ports:
         if name == settings["CLOCK_PORT"]:
@@ -289,6 +381,10 @@ def write_bench_files(build, module, chains, settings, test_mode):
             value = "scan_in"
         elif name == scan_out:
             value = "scan_out"
+        elif name == settings["SCAN_ENABLE"]:
+            value = "scan_en"
+        elif name == test_mode:
+            value = "test_mode"
         elif kind != "input":
             value = ""
         elif name in held_high:
@@ -297,7 +393,14 @@ def write_bench_files(build, module, chains, settings, test_mode):
             value = "'0"
         lines.append(f"    .{name}({value})")
     with open(os.path.join(build, "scan_dut.svh"), "w") as out:
-        out.write(f"  {module.name} dut (\n" + ",\n".join(lines) + "\n  );\n")
+        out.write(f"  {module.name} dut (\n" + ",\n".join(lines) + "\n  );\n\n")
+        for index, (name, expression, lead) in enumerate(watched):
+            out.write(f"  assign watched[{index}] = {expression};\n")
+
+
+def hierarchical(*names):
+    """Hierarchical reference, with escaped names where needed."""
+    return ".".join(name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} " for name in names)
 
 
 def cell_models(build, liberty):
@@ -333,7 +436,13 @@ def main():
     parser.add_argument("--level", required=True, help="level whose flow settings name the scan ports")
     parser.add_argument("--netlist", required=True, help="the level's netlist with stitched chains")
     parser.add_argument("--block", action="append", default=[],
-                        help="netlist of a hardened block that the level instantiates; its chains are then shifted too")
+                        help="netlist of a hardened block that the level instantiates; its chains are then shifted "
+                             "too, and the control lead at its pins is taken from constraints/BLOCK.sdc")
+    parser.add_argument("--sdc", help="the level's constraints, which set test_period and test_control_delay "
+                                      "(default constraints/LEVEL.sdc)")
+    parser.add_argument("--control-lead", type=float, metavar="NS",
+                        help="let scan_en fall this long before the capture edge, in place of the latest time "
+                             "that the constraints allow")
     parser.add_argument("--test-mode", default="test_mode", help="test mode port, held high")
     parser.add_argument("--build", help="work folder (default build/checks/scan_shift/LEVEL)")
     parser.add_argument("--cells", help="folder of the converted cell models (default the work folder)")
@@ -343,9 +452,14 @@ def main():
     os.makedirs(build, exist_ok=True)
     started = time.time()
 
+    # Take the test controls' timing from the level's constraints
     try:
         settings = level_settings(args.level, build)
         say(f"scan shift: level {args.level}, netlist {args.netlist}")
+        sdc = os.path.abspath(args.sdc) if args.sdc else os.path.join(ROOT, "constraints", f"{args.level}.sdc")
+        period, delay, lead = control_timing(sdc, build)
+        say(f"test controls in {sdc}: test period {period} ps, a change at most {delay} ps after an active edge, "
+            f"so at least {lead} ps before the next")
         modules = {}
         for path in args.block + [args.netlist]:
             say(f"reading {path}")
@@ -377,6 +491,43 @@ def main():
         for j in range(len(block.bits(settings["SCAN_IN"]))):
             places[base + j] = (instance, j)
         base += len(block.bits(settings["SCAN_IN"]))
+
+    # Watch the test controls at the level's ports, and at each block's pins against the block's own lead
+    controls = (settings["SCAN_ENABLE"], args.test_mode)
+    watched = []
+    try:
+        for port, bench_signal in zip(controls, ("scan_en", "test_mode")):
+            if port not in dict(module.ports):
+                raise RuntimeError(f"{args.level} has no port {port}")
+            watched.append((port, bench_signal, lead))
+        block_leads = {}
+        for instance, block in blocks:
+            if block.name not in block_leads:
+                block_sdc = os.path.join(ROOT, "constraints", f"{block.name}.sdc")
+                block_leads[block.name] = control_timing(block_sdc, build)[2]
+                say(f"test controls at the pins of {block.name}: at least {block_leads[block.name]} ps before "
+                    f"an active edge, from {block_sdc}")
+            for port in controls:
+                if port not in dict(block.ports):
+                    raise RuntimeError(f"{block.name} has no port {port}")
+                watched.append((f"{instance}/{port}", hierarchical("dut", instance, port), block_leads[block.name]))
+    except (OSError, RuntimeError) as error:
+        say(f"scan shift FAIL: {error}")
+        return 1
+
+    # Drive scan_en at the latest time that the constraints allow, or as late as --control-lead says
+    control_lead = 0
+    if args.control_lead is not None:
+        control_lead = round(args.control_lead * 1000)
+        if not 0 < control_lead < period:
+            say(f"scan shift FAIL: --control-lead {args.control_lead} ns lies outside the test period")
+            return 1
+        say(f"scan_en will fall {control_lead} ps before the capture edge (--control-lead), "
+            f"where the constraints ask for at least {lead} ps")
+    else:
+        say(f"scan_en will fall {delay} ps after the edge before the capture edge, {lead} ps ahead of it")
+    say(f"scan_en will rise {delay} ps after the capture edge; test_mode stays high")
+    protocol = {"PERIOD_PS": period, "CONTROL_DELAY_PS": delay, "CONTROL_LEAD_PS": control_lead}
 
     # Trace each chain for its length and inversions, and check where it runs
     failed = 0
@@ -422,7 +573,7 @@ def main():
     except (OSError, RuntimeError) as error:
         say(f"scan shift FAIL: {error}")
         return 1
-    write_bench_files(build, module, chains, settings, args.test_mode)
+    write_bench_files(build, module, chains, settings, args.test_mode, protocol, watched)
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     sources = [models, os.path.join(ROOT, "tests", "scan_shift", "clock_gate_cell.v")]
     sources += sorted(os.path.join(sram, name) for name in os.listdir(sram) if name.endswith("_bm_bist.v"))
@@ -441,22 +592,42 @@ def main():
     file_list = os.path.join(build, "files.f")
     with open(file_list, "w") as out:
         out.write(f"--timescale 1ns/1ps\n+incdir+{build}\n" + "\n".join(sources) + "\n")
+
+    # Run the simulation, passing its progress on as it comes
     log = os.path.join(build, "scan_shift.log")
     say(f"simulating {len(chains)} chains, log in {log}")
     simulation_started = time.time()
+    shown = re.compile(r"(chain \d+: \d+ of|ERROR|shifting|cycle|pattern|scan_en|capture|SCAN SHIFT)")
+    lines = []
+    expired = threading.Event()
     try:
-        with open(log, "w") as out:
-            status = subprocess.run([os.path.join(ROOT, "tools", "four_state.sh"), "--no-timing", file_list,
-                                     "scan_shift_tb"], cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
+        process = subprocess.Popen([os.path.join(ROOT, "tools", "four_state.sh"), "--no-timing", file_list,
+                                    "scan_shift_tb"], cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   text=True, start_new_session=True)
+    except OSError as error:
+        say(f"scan shift FAIL: cannot start the simulator: {error}")
+        return 1
+
+    def stop():
+        expired.set()
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+
+    timer = threading.Timer(args.timeout, stop)
+    timer.start()
+    with open(log, "w") as out:
+        for line in process.stdout:
+            out.write(line)
+            lines.append(line.rstrip("\n"))
+            if shown.match(lines[-1]):
+                say(lines[-1])
+    status = process.wait()
+    timer.cancel()
+    if expired.is_set():
         say(f"scan shift FAIL: simulation timed out after {args.timeout} s")
         return 1
-    with open(log) as handle:
-        lines = handle.read().splitlines()
-    for line in lines:
-        if re.match(r"(chain \d+: \d+ of|ERROR|shifting|SCAN SHIFT)", line):
-            say(line)
     say(f"simulation took {time.time() - simulation_started:.1f} s")
     passed = status == 0 and "SCAN SHIFT PASS" in lines and not any(line.startswith("ERROR") for line in lines)
     if not passed:
@@ -467,7 +638,8 @@ def main():
     if failed:
         say(f"scan shift FAIL: {args.level}, {failed} failures, {total:.1f} s")
         return 1
-    say(f"scan shift PASS: {args.level}, {len(chains)} chains, {total:.1f} s")
+    say(f"scan shift PASS: {args.level}, {len(chains)} chains, two patterns around a capture, "
+        f"every control change at least its lead before the next edge, {total:.1f} s")
     return 0
 
 

@@ -9,6 +9,8 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from scan_shift import ROOT, constraint_values  # noqa: E402
 
 
 def say(text):
@@ -99,13 +101,49 @@ DAMAGES = {
 }
 
 
+def protocol_cases(sdc, build):
+    """Runs of the undamaged netlist whose test protocol breaks the constraints."""
+    try:
+        period = constraint_values(sdc, ("clock_period",), build)["clock_period"]
+    except (OSError, RuntimeError) as error:
+        return [("scan_enable_late", None, f"cannot read the functional period: {error}", None)]
+    return [
+        ("scan_enable_late", ["--control-lead", f"{period}"],
+         f"scan_en falls one functional period ({period} ns) before the capture edge",
+         rf"^ERROR: .*control lead: scan_en changed at \d+ ps, {round(period * 1000)} ps before the active edge"),
+    ]
+
+
+def run_check(args, name, netlist, options, expected):
+    """Run the check, which must fail with the expected line."""
+    command = [sys.executable, os.path.join(HERE, "scan_shift.py"), "--level", args.level, "--netlist", netlist,
+               "--build", os.path.join(args.build, name), "--cells", args.build, "--sdc", args.sdc] + options
+    for block in args.block:
+        command += ["--block", block]
+    result = subprocess.run(command, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    with open(os.path.join(args.build, f"{name}.log"), "w") as out:
+        out.write(result.stdout + result.stderr)
+    found = [line for line in lines if re.match(expected, line)]
+    if result.returncode == 1 and found and any(line.startswith("scan shift FAIL") for line in lines):
+        say(f"{name}: the check fails as it must: {found[0]}")
+        return True
+    say(f"{name}: FAIL, the check gave exit {result.returncode} without the line '{expected}'")
+    for line in lines[-5:]:
+        say(f"  {line}")
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(DAMAGES))
     parser.add_argument("--netlist", required=True, help="the level's netlist with stitched chains")
     parser.add_argument("--block", action="append", default=[], help="netlist of a block that the level instantiates")
+    parser.add_argument("--sdc", help="the level's constraints (default constraints/LEVEL.sdc)")
     parser.add_argument("--build", required=True, help="work folder for the damaged copies")
     args = parser.parse_args()
+    args.sdc = os.path.abspath(args.sdc or os.path.join(ROOT, "constraints", f"{args.level}.sdc"))
+    args.build = os.path.abspath(args.build)
     os.makedirs(args.build, exist_ok=True)
     started = time.time()
 
@@ -125,31 +163,28 @@ def main():
             out.write(text)
         say(f"{name}: {change}")
 
-        # Run the check, which must fail with the expected line
-        command = [sys.executable, os.path.join(HERE, "scan_shift.py"), "--level", args.level, "--netlist", copy,
-                   "--build", os.path.join(args.build, name), "--cells", args.build]
-        for block in args.block:
-            command += ["--block", block]
-        result = subprocess.run(command, capture_output=True, text=True)
-        lines = result.stdout.splitlines()
-        with open(os.path.join(args.build, f"{name}.log"), "w") as out:
-            out.write(result.stdout + result.stderr)
-        found = [line for line in lines if re.match(expected, line)]
-        if result.returncode == 1 and found and any(line.startswith("scan shift FAIL") for line in lines):
-            say(f"{name}: the check fails as it must: {found[0]}")
-        else:
-            say(f"{name}: FAIL, the check gave exit {result.returncode} without the line '{expected}'")
-            for line in lines[-5:]:
-                say(f"  {line}")
+        if not run_check(args, name, copy, [], expected):
             failed += 1
         os.remove(copy)
 
-    total = len(DAMAGES[args.level])
+    # Drive the test controls later than the constraints allow, on the netlist as it is
+    cases = protocol_cases(args.sdc, args.build)
+    for name, options, change, expected in cases:
+        if options is None:
+            say(f"{name}: FAIL, {change}")
+            failed += 1
+            continue
+        say(f"{name}: {change}")
+        if not run_check(args, name, os.path.abspath(args.netlist), options, expected):
+            failed += 1
+
+    total = len(DAMAGES[args.level]) + len(cases)
     seconds = time.time() - started
     if failed:
-        say(f"scan shift selftest FAIL: {args.level}, {failed} of {total} damaged netlists not caught, {seconds:.0f} s")
+        say(f"scan shift selftest FAIL: {args.level}, {failed} of {total} bad inputs not caught, {seconds:.0f} s")
         return 1
-    say(f"scan shift selftest PASS: {args.level}, {total} damaged netlists caught, {seconds:.0f} s")
+    say(f"scan shift selftest PASS: {args.level}, {total} bad inputs caught "
+        f"({len(DAMAGES[args.level])} damaged netlists, {len(cases)} late control change), {seconds:.0f} s")
     return 0
 
 
