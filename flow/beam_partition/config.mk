@@ -81,6 +81,8 @@ export PORT_BUFFERS_AT_PINS := 1
 export PLACE_DENSITY := 0.55
 
 # Clock tree
+# The tree starts at a root buffer beside the clock pin
+export CLOCK_ROOT_BUFFER := sg13g2_buf_8
 # The library's fanout limit of 8 holds on clock nets too, so no cluster takes more sinks.
 export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 400
