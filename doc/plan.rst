@@ -552,6 +552,16 @@ Every flop is a scan flop. Each partition has 4 chains and the top has 2. Top
 (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable from ``scan_en``) stop
 the lanes and the canceller while they are idle.
 
+The scan enable of each level and the synchronized reset reach their pins
+through buffer trees that the placement stage plans by location: every group
+of at most eight loads gets a buffer at its centre, and every group of at most
+eight buffers one on the next level up. The partition's trees start at the
+port buffers of ``scan_en`` and ``rst_n``, the top's at the port buffer of
+``scan_en`` and at the output of ``reset_sync``'s test bypass. The repairs
+leave the trees as built, as they leave the clock trunk. In each partition the
+clock tree starts at a root buffer beside the ``clk`` pin, so that the pin
+drives one short net.
+
 Every SRAM output goes straight into a register beside the macro's pins,
 because the kit's clock-to-output of 5.22 ns at the slow corner leaves about
 1.3 ns of the period. Addresses, data and controls also come from registers.

@@ -79,6 +79,13 @@ export SYNCHRONIZER_FIRST_STAGES :=
 # Port buffers stand beside their pins, so that the top sees one buffer at each pin
 export PORT_BUFFERS_AT_PINS := 1
 export PLACE_DENSITY := 0.55
+# Reset and scan enable reach their registers and clock gates through trees planned by location from their
+# port buffers. Each tree buffer is the smallest of the list whose max_capacitance, scaled by the load share,
+# covers its pins and wire, which keeps its edges near 0.25 ns at the slow corner.
+# Each entry is NAME:PORT, and the tree takes the port buffer's output net.
+export FANOUT_TREES := reset:rst_n scan_enable:scan_en
+export FANOUT_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export FANOUT_TREE_LOAD_SHARE := 0.125
 
 # Clock tree
 # The tree starts at a root buffer beside the clock pin

@@ -12,43 +12,80 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
 # Buffer every port, as sign-off asks, once scan_out leaves its tie cells
-buffer_ports -inputs -outputs
+# The buffers are held through the timing-driven placement below, so they start at a size that drives
+# a port's wire or its logic without the placement's repair rebuffering behind them.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# Place for timing with the chains in
+# Find each port's buffer
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match *buf* [[$inst getMaster] getName]]} {
+    lappend port_buffers [list $bterm [$inst getName]]
+  }
+}
+
+# Hold or free the port buffers for repair
+proc hold_port_buffers {hold} {
+  global block port_buffers
+  foreach pair $port_buffers {
+    lassign $pair bterm name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "place: repair removed port buffer $name of [$bterm getName]"
+    }
+    $inst setDoNotTouch $hold
+  }
+}
+
+# Build the level's wide control nets as buffer trees by location
+source $::env(FLOW_DIR)/common/fanout_tree.tcl
+foreach entry $::env(FANOUT_TREES) {
+  lassign [split $entry :] name source
+  fanout_tree [fanout_tree_source_net $source] ${name}_tree
+}
+
+# Hold the trees and the port buffers against repair, then place for timing with the chains and trees in
+# The placement's repair takes out buffers that it did not add, port buffers among them, and regrows wide
+# nets as chains. The setup repair after the clock tree would size tree buffers down and then buffer
+# their nets again for fanout, so the trees stay held to the end.
+fanout_tree_hold 1
+hold_port_buffers 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+hold_port_buffers 0
 
 # Move each port's buffer beside its pin
 # The placer pulls a port buffer to its logic, so the pin drove or took a long wire that the other
 # level sees as load. Beside the pin, the long wire is this level's own and repair buffers it.
 if {$::env(PORT_BUFFERS_AT_PINS)} {
-  set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-      continue
-    }
-    set inst [[lindex $iterms 0] getInst]
-    if {![string match *buf* [[$inst getMaster] getName]]} {
-      continue
-    }
+  foreach pair $port_buffers {
+    lassign $pair bterm name
+    set inst [$block findInst $name]
     set pin [$bterm getBBox]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
     $inst setLocation $x $y
-    incr moved
   }
-  puts "place: $moved port buffers moved beside their pins"
+  puts "place: [llength $port_buffers] port buffers moved beside their pins"
 }
 estimate_parasitics -placement
 repair_design
+
+# Hold the port buffers again once sized, since sign-off wants a buffer between every port and its logic
+hold_port_buffers 1
+puts "place: [llength $port_buffers] port buffers held against repair"
 detailed_placement
 check_placement -verbose
 

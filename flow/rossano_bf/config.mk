@@ -98,6 +98,14 @@ export SYNCHRONIZER_FIRST_STAGES := u_reset_sync.stage1*
 # capacitance: the views then gave 12 scan_in ports up to 34 ps more hold slack than the netlist.
 export PORT_BUFFERS_AT_PINS := 1
 export PLACE_DENSITY := 0.55
+# The reset release and the scan enable reach the top's registers and the partitions through trees
+# planned by location. Synthesis numbers the synchronizer's test bypass multiplexer, so the reset's entry
+# names the last register's output, and the tree takes the widest net one cell beyond it, the
+# multiplexer's output. Each tree buffer is the smallest of the list whose max_capacitance, scaled by the
+# load share, covers its pins and wire, which keeps its edges near 0.25 ns at the slow corner.
+export FANOUT_TREES := reset:u_reset_sync.stage2*/Q scan_enable:scan_en
+export FANOUT_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export FANOUT_TREE_LOAD_SHARE := 0.125
 # The PDM input register stands at the north edge, in the free column beside the coefficient SRAM.
 # The broadcast launch registers are left to the placer. Held in a band on the centre line, they
 # put every broadcast and its steering input across the band's edges, beside the stations, and

@@ -11,7 +11,11 @@ proc add_diode {net x y} {
   set inst [odb::dbInst_create $block $diode antenna_partition_$diodes]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # A planned tree's net is held against repair, and takes its diode all the same
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diodes
 }
 
