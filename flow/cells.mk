@@ -10,11 +10,21 @@ CELL_LEFS = $(STDCELL_LEF) $(foreach m,$(CELL_MACROS),$(call macro_view,lef,$(m)
 # The kit's latches, which scan stitching would add as lockups
 CELL_LATCHES := sg13g2_dlh* sg13g2_dll*
 
+# Distribution trees, traced through these cells
+CELL_TREE_CELLS := sg13g2_buf* sg13g2_inv* sg13g2_dlygate*
+CELL_CLOCK_GATES := sg13g2_slgcp*
+
+# The top's reset tree starts behind its synchronizer, whose test bypass it passes
+CELL_RESET_SYNCHRONIZER := u_reset_sync
+
 # The specification's estimate of the whole design as placed
 CELL_ESTIMATE := 83000
 
 CELL_CAUSES_ARGS = --build $(BUILD_ROOT) --levels $(CELL_LEVELS) --lef $(CELL_LEFS) --tie-cells $(TIE_CELLS) \
-  --latch-cells $(foreach pattern,$(CELL_LATCHES),'$(pattern)') --scan-out $(SCAN_OUT) --estimate $(CELL_ESTIMATE)
+  --latch-cells $(foreach pattern,$(CELL_LATCHES),'$(pattern)') --scan-out $(SCAN_OUT) --estimate $(CELL_ESTIMATE) \
+  --scan-enable $(SCAN_ENABLE) --reset $(RESET_PORT) --reset-synchronizer $(CELL_RESET_SYNCHRONIZER) --clock $(CLOCK_PORT) \
+  --tree-cells $(foreach pattern,$(CELL_TREE_CELLS),'$(pattern)') \
+  --clock-gate-cells $(foreach pattern,$(CELL_CLOCK_GATES),'$(pattern)')
 
 .PHONY: cell-causes cell-causes-selftest
 

@@ -13,6 +13,8 @@ import re
 import shutil
 import sys
 
+import def_reader
+
 # Stage results and logs in flow order
 STAGES = [
     ("floorplan", "Floorplan", "floorplan.def", "floorplan.log"),
@@ -27,6 +29,7 @@ STAGES = [
 CAUSES = [
     ("synthesis", "Synthesis netlist"),
     ("ports", "Port buffers"),
+    ("trees", "Planned reset and scan enable trees"),
     ("placement", "Timing-driven placement repair"),
     ("limits", "Slew, capacitance and fanout repair"),
     ("crosstalk", "Crosstalk buffering"),
@@ -54,6 +57,7 @@ FLOW_LINES = {
     "gate_buffers": r"^clock tree: (\d+) of \d+ small gates buffered",
     "balance": r"^clock tree: (\d+) \S+ added, ",
     "partition_diodes": r"^route: (\d+) antenna diodes",
+    "fanout_tree": r"^fanout tree: \S+ built, \d+ levels, (\d+) buffers",
     "design_area": r"^Design area (\d+) um\^2",
 }
 LINES = {key: re.compile(pattern) for key, pattern in {**TOOL_LINES, **FLOW_LINES}.items()}
@@ -63,12 +67,14 @@ COUNTED = re.compile(r"^(fanout|load_slew|max_length|max_cap|split|rebuffer|rema
 DESIGN_KINDS = {"fanout", "load_slew", "max_length", "max_cap"}
 TIMING_KINDS = {"rebuffer", "remap", "clone", "split"}
 TIE_NAME = re.compile(r"^.+_(\d+)$")
+TREE_NAME = re.compile(r"^\w+_tree_\d+_\d+$")
 
 # Clock tree cells and their log counts
 CLOCK_NAMES = [
     (re.compile(r"^clkbuf_\S+$"), "clock_buffers"),
     (re.compile(r"^clkload\d+$"), "clock_loads"),
     (re.compile(r"^clock_trunk_\d+$"), "trunk"),
+    (re.compile(r"^clock_root\d*$"), None),
     (re.compile(r"^clock_tap_\S+$"), "taps"),
     (re.compile(r"^clock_strip_\w+$"), None),
     (re.compile(r"^clock_gate_buffer\d+$"), "gate_buffers"),
@@ -95,6 +101,7 @@ class Master:
     kind: str
     inputs: int
     outputs: int
+    directions: dict = dataclasses.field(default_factory=dict)
 
     @property
     def area(self):
@@ -126,14 +133,17 @@ def read_lef(paths):
             if kind is None or size is None:
                 raise ValueError(f"{path}: macro {name} has no class or size")
             inputs = outputs = 0
+            directions = {}
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
                 if re.search(r"USE\s+(POWER|GROUND)", pin_body):
                     continue
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                if direction:
+                    directions[pin] = direction.group(1)
                 inputs += direction is not None and direction.group(1) == "INPUT"
                 outputs += direction is not None and direction.group(1) == "OUTPUT"
             masters[name] = Master(float(size.group(1)), float(size.group(2)), " ".join(kind.group(1).split()),
-                                   inputs, outputs)
+                                   inputs, outputs, directions)
     return masters
 
 
@@ -377,6 +387,8 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
                 cause = step = "ties"
         elif any(fnmatch.fnmatch(master, pattern) for pattern in options.latch_cells):
             cause, step = "scan", "lockups"
+        elif TREE_NAME.match(name) and key == "place":
+            cause, step = "trees", "fanout_tree"
         elif any(pattern.match(name) for pattern, count in CLOCK_NAMES):
             cause = "clock"
             step = next(count or pattern.pattern for pattern, count in CLOCK_NAMES if pattern.match(name))
@@ -450,6 +462,8 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
                          f"(at most twice that passes)")
         else:
             compare("hold buffers", by_step["hold"], hold_repair + setup_hold)
+    if by_step["fanout_tree"] or log.has("fanout_tree"):
+        compare("planned tree buffers", by_step["fanout_tree"], log.total("fanout_tree"))
     for pattern, count in CLOCK_NAMES:
         step = count or pattern.pattern
         if by_step[step] or (count and log.has(count)):
@@ -550,6 +564,133 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
     return result
 
 
+# Stages whose layouts the distribution trees are traced in
+TREE_STAGES = ("place", "cts", "route", "eco")
+
+
+@dataclasses.dataclass
+class Tree:
+    name: str
+    root: str
+    cells: int
+    sinks: int
+    partition_pins: int
+    depth: int
+    remark: str = ""
+
+
+def pin_nets(design):
+    """The net on each pin of each instance."""
+    nets = collections.defaultdict(dict)
+    for net, connections in design.nets.items():
+        for owner, pin in connections:
+            if owner != "PIN":
+                nets[owner][pin] = net
+    return nets
+
+
+def output_net(design, masters, nets, instance):
+    master = masters[design.components[instance].master]
+    outputs = [net for pin, net in nets[instance].items() if master.directions.get(pin) == "OUTPUT"]
+    return outputs[0] if outputs else None
+
+
+def trace_tree(design, masters, nets, roots, options, passes=frozenset()):
+    """Tree cells reached from the root nets through their inputs, and the sinks with their depth in tree cells.
+
+    A cell in passes carries the tree on without being one of its cells."""
+    cells = set()
+    sinks = []
+    seen = set(roots)
+    queue = [(net, 0) for net in roots]
+    while queue:
+        net, depth = queue.pop()
+        for owner, pin in design.nets[net]:
+            if owner == "PIN":
+                if design.pins[pin].direction == "OUTPUT":
+                    sinks.append((owner, pin, depth))
+                continue
+            master = design.components[owner].master
+            if masters[master].directions.get(pin) != "INPUT" or masters[master].kind == "CORE ANTENNACELL":
+                continue
+            tree_cell = any(fnmatch.fnmatch(master, pattern) for pattern in options.tree_cells)
+            if not tree_cell and owner not in passes:
+                sinks.append((owner, pin, depth))
+                continue
+            if tree_cell:
+                cells.add(owner)
+            following = output_net(design, masters, nets, owner)
+            if following is not None and following not in seen:
+                seen.add(following)
+                queue.append((following, depth + tree_cell))
+    return cells, sinks
+
+
+def port_net(design, port, tree):
+    found = [net for net, connections in design.nets.items() if ("PIN", port) in connections]
+    if port not in design.pins or len(found) != 1:
+        raise ValueError(f"no port {port} with one net in the layout, the root of the {tree} tree")
+    return found[0]
+
+
+def synchronizer_root(design, masters, nets, options):
+    """Output nets of the reset synchronizer's last registers, and the test bypass after them.
+
+    The last registers are those that reach, through buffers and inverters, a cell that the raw reset port
+    also reaches: the bypass that drives the port's reset in the test modes."""
+    prefix = options.reset_synchronizer + "."
+    registers = sorted(name for name, component in design.components.items() if name.startswith(prefix)
+                       and not any(fnmatch.fnmatch(component.master, pattern) for pattern in options.tree_cells)
+                       and output_net(design, masters, nets, name) is not None)
+    if not registers:
+        raise ValueError(f"no register of the reset synchronizer {options.reset_synchronizer} in the layout, "
+                         "the root of the reset tree")
+    cells, sinks = trace_tree(design, masters, nets, [port_net(design, options.reset, "reset")], options)
+    from_port = {owner for owner, pin, depth in sinks} - set(registers)
+    last, bypasses = [], set()
+    for register in registers:
+        cells, sinks = trace_tree(design, masters, nets, [output_net(design, masters, nets, register)], options)
+        common = {owner for owner, pin, depth in sinks} & from_port
+        if common:
+            last.append(register)
+            bypasses |= common
+    if not last:
+        raise ValueError(f"no register of the reset synchronizer {options.reset_synchronizer} reaches a test bypass "
+                         f"that port {options.reset} also reaches, so the reset tree has no root")
+    text = (f"output of register {', '.join(f'``{name}``' for name in last)}, through the test bypass "
+            + ", ".join(f"``{name}``" for name in sorted(bypasses)))
+    return [output_net(design, masters, nets, register) for register in last], bypasses, text
+
+
+def stage_trees(def_path, top, masters, options, clock_cells):
+    """The scan enable, reset and clock trees in one stage's layout."""
+    design = def_reader.read(def_path)
+    nets = pin_nets(design)
+
+    def tree(name, root, roots, passes=frozenset()):
+        cells, sinks = trace_tree(design, masters, nets, roots, options, passes)
+        partition_pins = sum(1 for owner, pin, depth in sinks if owner != "PIN"
+                             and design.components[owner].master == options.levels[0])
+        return Tree(name, root, len(cells), len(sinks), partition_pins, max((depth for *_, depth in sinks), default=0))
+
+    trees = [tree("scan enable", f"port ``{options.scan_enable}``",
+                  [port_net(design, options.scan_enable, "scan enable")])]
+    if top:
+        roots, bypasses, text = synchronizer_root(design, masters, nets, options)
+        trees.append(tree("reset", text, roots, bypasses))
+    else:
+        trees.append(tree("reset", f"port ``{options.reset}``", [port_net(design, options.reset, "reset")]))
+
+    # Reuse the clock tree's count by name and trace only its sinks and depth
+    gates = {name for name, component in design.components.items()
+             if any(fnmatch.fnmatch(component.master, pattern) for pattern in options.clock_gate_cells)}
+    clock = tree("clock", f"port ``{options.clock}``", [port_net(design, options.clock, "clock")], gates)
+    clock.remark = f", {number(clock.cells)} buffers and inverters traced, {number(clock_cells)} clock tree cells by name"
+    clock.cells = clock_cells
+    trees.append(clock)
+    return trees
+
+
 @dataclasses.dataclass
 class LevelResult:
     level: str
@@ -560,6 +701,7 @@ class LevelResult:
     final_taps: int
     final_decap: int
     partition_copies: int
+    trees: list = dataclasses.field(default_factory=list)
 
     @property
     def passed(self):
@@ -580,6 +722,7 @@ def analyse_level(build, level, masters, options):
     say(f"{level}: {number(len(before))} instances in the synthesized netlist, {number(synthesis)} standard cells")
 
     stages = []
+    trees = []
     before_path = netlist_path
     for key, label, def_name, log_name in STAGES:
         def_path = folder / def_name
@@ -619,9 +762,22 @@ def analyse_level(build, level, masters, options):
         stages.append(result)
         before, before_path = after, def_path
 
+        # Trace the distribution trees
+        if key in TREE_STAGES:
+            try:
+                traced = stage_trees(def_path, level != options.levels[0], masters, options,
+                                     result.inventory["clock"])
+            except ValueError as error:
+                raise ValueError(f"{def_path}: {error}") from None
+            for tree in traced:
+                trees.append((label, tree))
+                say(f"{level} {key}: {tree.name} tree from the {tree.root.replace('``', '')}: "
+                    f"{number(tree.cells)} buffers and inverters, {number(tree.sinks)} sinks "
+                    f"({number(tree.partition_pins)} partition pins), at most {tree.depth} in series{tree.remark}")
+
     kinds = collections.Counter(master_kind(master, masters[master]) for master in before.values())
     return LevelResult(level, synthesis, stages, kinds["cell"], kinds["fill"], kinds["tap"], kinds["decap"],
-                       sum(1 for master in before.values() if master == options.levels[0]))
+                       sum(1 for master in before.values() if master == options.levels[0]), trees)
 
 
 def master_kind(name, master):
@@ -745,6 +901,26 @@ def design_rows(results, partition):
     return rows
 
 
+def tree_notes(result):
+    roots = {}
+    for stage, tree in result.trees:
+        roots.setdefault(tree.name, {}).setdefault(tree.root, []).append(stage)
+    lines = []
+    for name, by_root in roots.items():
+        for root, stages in by_root.items():
+            where = "" if len(by_root) == 1 else f" in {', '.join(stages)}"
+            lines.append(f"The {name} tree starts at the {root}{where}.")
+            if "bypass" in root:
+                lines.append("The tree passes the bypass multiplexer without counting it, and also holds the "
+                             "buffers that the register drives ahead of the bypass.")
+    lines += ["A tree holds every buffer, inverter and delay cell whose input is on the root net or on the output "
+              "of another of its cells. Its sinks are the other input pins and the output ports that it reaches, "
+              "antenna diodes apart, and the most in series counts tree cells from the root to a sink. The clock tree's cells are those "
+              "named as clock tree cells above. Its sinks and depth are traced through buffers, inverters and "
+              "clock gates, and the gates are not counted."]
+    return [" ".join(lines)]
+
+
 def write_table(path, results, partition, run, build):
     source = f"{build}, runs {run}" if run else f"{build}"
     lines = [f".. Generated by scripts/cell_causes.py from the stage DEFs and logs in {source}. "
@@ -758,7 +934,11 @@ def write_table(path, results, partition, run, build):
         lines += list_table(["Cause", "Synthesis"] + stages, cause_rows(result))
         lines += ["", "Cells removed, by the step that removed them:", ""]
         lines += list_table(["Step"] + stages, removed_rows(result))
-        lines.append("")
+        lines += ["", "Buffers and inverters of the scan enable, reset and clock trees after each stage:", ""]
+        lines += list_table(["Tree", "Stage", "Buffers and inverters", "Sinks", "Partition pins", "Most in series"],
+                            [[tree.name.capitalize(), stage, number(tree.cells), number(tree.sinks),
+                              number(tree.partition_pins), str(tree.depth)] for stage, tree in result.trees])
+        lines += [""] + tree_notes(result) + [""]
     rows = design_rows(results, partition)
     if rows:
         lines += ["Design size", "-----------", ""]
@@ -815,6 +995,12 @@ def drop_component(text, name):
     return re.sub(rf"^\s*- {re.escape(name)} .*\n", "", text, count=1, flags=re.M)
 
 
+def rename_port(text, port, name):
+    """Give a port another name in a DEF's PINS and NETS sections."""
+    text = re.sub(rf"^(\s*- ){re.escape(port)}( \+ NET )", rf"\g<1>{name}\2", text, count=1, flags=re.M)
+    return text.replace(f"( PIN {port} )", f"( PIN {name} )")
+
+
 def shift_count(text, pattern, step, last=False):
     """Change the first number that a log line's pattern captures, or the last's."""
     matches = list(re.finditer(pattern, text, re.M))
@@ -854,6 +1040,9 @@ def selftest(options, work):
          "with no reason in the log"),
         ("removed_cell", "pdn.def", lambda text: drop_component(text, first), "by no step of the log"),
         ("missing_log", "logs/eco.log", None, "is missing"),
+        ("missing_tree_root", "cts.def",
+         lambda text: rename_port(text, options.scan_enable, options.scan_enable + "_renamed"),
+         "the root of the scan enable tree"),
     ]
     passed = True
     caught_count = 0
@@ -891,6 +1080,12 @@ def main():
     parser.add_argument("--tie-cells", nargs="+", required=True)
     parser.add_argument("--latch-cells", nargs="+", required=True)
     parser.add_argument("--scan-out", required=True)
+    parser.add_argument("--scan-enable", required=True, help="each level's scan enable port")
+    parser.add_argument("--reset", required=True, help="each level's reset port")
+    parser.add_argument("--reset-synchronizer", required=True, help="the top's reset synchronizer instance")
+    parser.add_argument("--clock", required=True, help="each level's clock port")
+    parser.add_argument("--tree-cells", nargs="+", required=True, help="buffer, inverter and delay cells")
+    parser.add_argument("--clock-gate-cells", nargs="+", required=True)
     parser.add_argument("--estimate", type=int, required=True,
                         help="the specification's cell count of the whole design")
     parser.add_argument("--run", default="", help="the runs that made the layouts, for the table's title line")
