@@ -29,20 +29,30 @@ sdc = ["constraints/beam_partition_capture.sdc"]
 # Drivers and loads are the top's worst of the four positions, as the SDC gives them. Each group's
 # entry stands ahead of the one for every port, so that its driver and load bind.
 [[timing.port]]
-name = ["broadcast_in*", "broadcast_pass_in*", "partial_pass_in*", "scan_en", "test_mode", "scan_in*"]
+name = ["broadcast_in*", "broadcast_pass_in*"]
 input_pct = [0, 55]
 driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = ["partial_pass_in*", "scan_en"]
+input_pct = [0, 55]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["test_mode", "scan_in*"]
+input_pct = [0, 55]
+driver = "sg13g2_buf_4"
 
 # The reset's release leaves the top 30%, twice what its route took in the release run
 [[timing.port]]
 name = ["rst_n"]
 input_pct = [0, 30]
-driver = "sg13g2_buf_1"
+driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = ["partial_out*"]
 output_pct = [0, 55]
-load_ff = 115
+load_ff = 135
 
 [[timing.port]]
 name = ["partial_pass_out*"]
@@ -57,9 +67,13 @@ load_ff = 35
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0, 55]
-load_ff = 65
+load_ff = 210
 
-# The clock port, driven by the top's tap buffer
+# The clock pin, driven by the top's balance buffer
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 55]

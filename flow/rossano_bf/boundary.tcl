@@ -16,7 +16,7 @@ report_parasitic_annotation
 
 # Write the load on each partition output and the transition at each partition input
 set table [open $::env(BOUNDARY_TABLE) w]
-puts $table "instance,pin,direction,load_pf,wire_pf,transition_ns,driver"
+puts $table "instance,pin,direction,load_pf,wire_pf,transition_ns,driver,driver_cell"
 set partitions [get_cells -filter "ref_name == $::env(PARTITION_MASTER)"]
 set count 0
 foreach partition $partitions {
@@ -36,7 +36,12 @@ foreach partition $partitions {
     set pin_cap [expr {$pin_high eq "" ? $pin_low : $pin_high}]
     set wire_cap [expr {$wire_high eq "" ? $wire_low : $wire_high}]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set driver [expr {[llength $drivers] ? [get_full_name [lindex $drivers 0]] : "port"}]
+    set driver port
+    set driver_cell port
+    if {[llength $drivers]} {
+      set driver [get_full_name [lindex $drivers 0]]
+      set driver_cell [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]
+    }
 
     # Count an output's load from its receivers alone, since the view gives the pin the partition's own wire
     if {$direction eq "output"} {
@@ -51,8 +56,8 @@ foreach partition $partitions {
     } else {
       set load [expr {$pin_cap + $wire_cap}]
     }
-    puts $table [format "%s,%s,%s,%.5f,%.5f,%.4f,%s" [get_full_name $partition] [get_property $pin lib_pin_name] \
-      $direction $load $wire_cap [get_property $pin slew_max] $driver]
+    puts $table [format "%s,%s,%s,%.5f,%.5f,%.4f,%s,%s" [get_full_name $partition] [get_property $pin lib_pin_name] \
+      $direction $load $wire_cap [get_property $pin slew_max] $driver $driver_cell]
     incr count
   }
 }
