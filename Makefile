@@ -196,7 +196,8 @@ check-final: $(FINAL).odb
 SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
 level-signoff: $(FINAL).gds hold-buffers check-final
 	@test -f signoff/$(LEVEL).toml || { echo "level-signoff: signoff/$(LEVEL).toml is missing"; exit 1; }
-	$(call run_stage,signoff,signoff run signoff/$(LEVEL).toml -D build=$(OUT) -j $(THREADS) --out $(SIGNOFF_RUN))
+	$(call run_stage,signoff,signoff run signoff/$(LEVEL).toml -D build=$(OUT) $(if $(PARTITION_VIEWS),-D partition=$(PARTITION_VIEWS)) \
+	  -j $(THREADS) --out $(SIGNOFF_RUN))
 	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "level-signoff: $(LEVEL) is not signed off: $$(grep '^SIGNOFF' $(LOGS)/signoff.log)"; exit 1; }
 
 # Every level from a clean checkout to GDS, its sign-off run and the project's own checks, with a summary
