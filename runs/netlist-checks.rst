@@ -240,3 +240,53 @@ Not checked
 * The two checks use different cell models (Liberty functions for the scan
   shift, the kit's Verilog for the bus latency).
 * Neither check runs in CI, whose flow stops at placement.
+
+Test protocol and control timing
+--------------------------------
+
+From release 1.4 the scan shift simulation drives the test protocol around
+one capture, and asserts the timing of ``scan_en`` and ``test_mode`` that the
+constraints' test controls assume (doc/constraints.rst, Test controls in the
+flow). After the first pattern, ``scan_en`` falls ``test_control_delay``
+after a shift edge, one capture edge follows, ``scan_en`` rises
+``test_control_delay`` after it, and a second pattern, the first one
+inverted, is shifted through every chain and compared in full. The bits
+captured into the chains come out first and are counted, not compared. At
+every active edge the bench asserts that a change of ``scan_en`` or
+``test_mode`` at the level's ports, and at the top also at each partition's
+pins, came at least ``test_period - test_control_delay`` before it. The
+script reads both figures from the level's constraints in ``tclsh``, with
+every timing command stubbed and the sign-off helper left out, and fails if
+it can't read them. ``--control-lead NS`` moves the fall of ``scan_en`` to
+that time before the capture edge.
+
+On the final netlists of ``rel10`` (run from the working checkout, with the
+constraints of this change):
+
+.. code-block:: text
+
+   test controls in constraints/rossano_bf.sdc: test period 20000 ps, a change at most 6000 ps after an active edge, so at least 14000 ps before the next
+   test controls at the pins of beam_partition: at least 9000 ps before an active edge, from constraints/beam_partition.sdc
+   scan shift PASS: beam_partition, 4 chains, two patterns around a capture, every control change at least its lead before the next edge, 6.7 s
+   scan shift PASS: rossano_bf, 18 chains, two patterns around a capture, every control change at least its lead before the next edge, 24.1 s
+
+The captured bits show that the capture took place: 6,527 came out of the
+partition, 19 of them other than a plain shift would give and 256 unknown,
+and 31,581 out of the top, 136 and 1,056. The selftest adds a case
+``scan_enable_late`` on the undamaged netlist, with ``scan_en`` falling one
+functional period (7.2338 ns) before the capture edge. It failed as it should
+at both levels:
+
+.. code-block:: text
+
+   ERROR: tests/scan_shift/scan_shift_tb.sv:156: control lead: scan_en changed at 37792766 ps, 7234 ps before the active edge at 37800000 ps, less than 9000 ps
+   scan shift FAIL: beam_partition, 1 failures, 5.9 s
+   ERROR: tests/scan_shift/scan_shift_tb.sv:156: control lead: scan_en changed at 59892766 ps, 7234 ps before the active edge at 59900000 ps, less than 14000 ps
+   scan shift FAIL: rossano_bf, 1 failures, 24.8 s
+
+A lead of 9.0 ns passes at the partition and 8.999 ns fails. The simulation
+has zero delay, so a change reaches the partition pins when it reaches the
+top's ports, and the route between them is left to timing. No run changes
+``test_mode``, which the bench holds high from the start. The bench was also
+built in Verilator on the partition's netlist, where the normal run passed and
+the late change stopped it; the top was not run there.
