@@ -30,6 +30,7 @@ CAUSES = [
     ("synthesis", "Synthesis netlist"),
     ("ports", "Port buffers"),
     ("trees", "Planned reset and scan enable trees"),
+    ("pin_buffers", "Buffers at the partitions' test and reset inputs"),
     ("placement", "Timing-driven placement repair"),
     ("limits", "Slew, capacitance and fanout repair"),
     ("crosstalk", "Crosstalk buffering"),
@@ -58,6 +59,7 @@ FLOW_LINES = {
     "balance": r"^clock tree: (\d+) \S+ added, ",
     "partition_diodes": r"^route: (\d+) antenna diodes",
     "fanout_tree": r"^fanout tree: \S+ built, \d+ levels, (\d+) buffers",
+    "pin_buffers": r"^place: (\d+) partition inputs buffered beside their pins",
     "design_area": r"^Design area (\d+) um\^2",
 }
 LINES = {key: re.compile(pattern) for key, pattern in {**TOOL_LINES, **FLOW_LINES}.items()}
@@ -68,6 +70,7 @@ DESIGN_KINDS = {"fanout", "load_slew", "max_length", "max_cap"}
 TIMING_KINDS = {"rebuffer", "remap", "clone", "split"}
 TIE_NAME = re.compile(r"^.+_(\d+)$")
 TREE_NAME = re.compile(r"^\w+_tree_\d+_\d+$")
+PIN_BUFFER_NAME = re.compile(r"^partition_input_\w+$")
 
 # Clock tree cells and their log counts
 CLOCK_NAMES = [
@@ -389,6 +392,8 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
             cause, step = "scan", "lockups"
         elif TREE_NAME.match(name) and key == "place":
             cause, step = "trees", "fanout_tree"
+        elif PIN_BUFFER_NAME.match(name) and key == "place":
+            cause, step = "pin_buffers", "pin_buffers"
         elif any(pattern.match(name) for pattern, count in CLOCK_NAMES):
             cause = "clock"
             step = next(count or pattern.pattern for pattern, count in CLOCK_NAMES if pattern.match(name))
@@ -464,6 +469,8 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
             compare("hold buffers", by_step["hold"], hold_repair + setup_hold)
     if by_step["fanout_tree"] or log.has("fanout_tree"):
         compare("planned tree buffers", by_step["fanout_tree"], log.total("fanout_tree"))
+    if by_step["pin_buffers"] or log.has("pin_buffers"):
+        compare("buffers at partition inputs", by_step["pin_buffers"], log.total("pin_buffers"))
     for pattern, count in CLOCK_NAMES:
         step = count or pattern.pattern
         if by_step[step] or (count and log.has(count)):

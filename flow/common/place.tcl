@@ -47,11 +47,23 @@ proc hold_port_buffers {hold} {
   }
 }
 
+# Level's own buffers, once the ports have theirs
+if {[file exists $::env(LEVEL_DIR)/place_buffers.tcl]} {
+  source $::env(LEVEL_DIR)/place_buffers.tcl
+}
+
 # Build the level's wide control nets as buffer trees by location
 source $::env(FLOW_DIR)/common/fanout_tree.tcl
 foreach entry $::env(FANOUT_TREES) {
   lassign [split $entry :] name source
   fanout_tree [fanout_tree_source_net $source] ${name}_tree
+}
+
+# Hold the level's own buffers
+if {[info exists level_held_cells]} {
+  foreach name $level_held_cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
 }
 
 # Hold the trees and the port buffers against repair, then place for timing with the chains and trees in

@@ -97,6 +97,10 @@ export SYNCHRONIZER_FIRST_STAGES := u_reset_sync.stage1*
 # the long wire to the partitions on the port's own net, which a timing view lumps into the pin's
 # capacitance: the views then gave 12 scan_in ports up to 34 ps more hold slack than the netlist.
 export PORT_BUFFERS_AT_PINS := 1
+# The partitions' test and reset inputs take a buffer each beside the pin, so that the trees and the port
+# buffers' long wires stay on the top's side
+export PARTITION_BUFFERED_INPUTS := scan_in* scan_en test_mode rst_n
+export PARTITION_INPUT_BUFFER := sg13g2_buf_4
 export PLACE_DENSITY := 0.55
 # The reset release and the scan enable reach the top's registers and the partitions through trees
 # planned by location. Synthesis numbers the synchronizer's test bypass multiplexer, so the reset's entry
