@@ -230,9 +230,12 @@ part of the path is short: in ``rel5`` at the slow corner the path from the
 top's synchronizer through the partition pin had 3.10 ns of flat slack, and
 the partition's recovery paths 0.16 ns on their budget, so the top took about
 1.0 ns of its 3.979 ns. 30% (2.170 ns) leaves it twice that
-(``runs/area-t2.rst``). With the new budget, the reset tree holds 1,324
+(``runs/area-t2.rst``). With the new budget, the reset tree held 1,324
 buffers, and in the release run ``rel7`` the same path through the
-partition pins has 1.686 ns of flat slack at the slow corner.
+partition pins had 1.686 ns of flat slack at the slow corner. From release
+1.4 the reset reaches the partition's registers through a tree that the
+placement plans by location and the repairs leave as built, 933 buffers in
+four levels (see the design plan's section Clocks, test and power).
 
 .. list-table::
    :header-rows: 1
@@ -308,128 +311,158 @@ Partition boundary conditions
 -----------------------------
 
 The partition's SDC loads each port group with the net that the top hangs on
-it in the worst of the four positions. Until RTL freeze the partition assumed
-10 fF on every output and a ``sg13g2_buf_4`` with no wire at every input. In
-the top, the broadcasts then reached 1.16 ns of transition at the partition
-pins (run ``top-h1``), because the partition's flow had sized its
-pass-station drivers for 10 fF and had placed its port buffers beside their
-logic, so that up to 0.09 pF of its own wire hung on each pin.
+it in the worst of the four positions, and drives each input group with a kit
+buffer that gives about the top's transition at the pin. The port buffers
+stand beside their pins (``PORT_BUFFERS_AT_PINS`` in the partition's
+settings), so the top sees one buffer input at each partition input and one
+buffer output at each output. An output group's load is the top's wire and
+receiving pins. An input group's net is the top's wire and receivers, set as a
+load on the port. The sign-off configuration of the partition gives the same
+drivers and loads in its ``[[timing.port]]`` entries, so that sign-off holds
+the SDC to them. The timing views leave the input drivers and loads out, since
+a driver would be counted into every arc and the top gives the views its own
+wires.
 
-The port buffers now stand beside their pins (``PORT_BUFFERS_AT_PINS`` in the
-partition's settings), so the top sees one buffer input at each partition
-input and one buffer output at each output. An output group's load is the
-top's wire and receiving pins. An input group's net is the top's wire and
-receivers, set as a load on the port and driven by a ``sg13g2_buf_1``, about
-as strong as the top's station flops that drive most of these nets, so that
-the pin sees about the top's transition. The clock port is driven by a
-``sg13g2_buf_8`` like the top's tap buffers. The sign-off configuration of
-the partition gives the same drivers and loads in its ``[[timing.port]]``
-entries, so that sign-off holds the SDC to them. The timing views leave the
-input drivers and loads out, since a driver would be counted into every arc
-and the top gives the views its own wires.
-
-The values were derived as follows:
+The values are derived as follows:
 
 #. Build the partition and the top with the flow, and extract the top.
 #. For each partition pin of each of the four copies, read the net that the
-   top hangs on it at the slow corner: wire and receiving pins, without the
-   partition's own output pin (``make boundary LEVEL=rossano_bf``,
-   ``flow/rossano_bf/boundary.tcl``).
-#. Take the worst net of each group over the four positions, add 25% for the
-   slow corner's extraction (max RC is 1.12 times nominal), and round up to
-   5 fF.
+   top hangs on it, the transition at the pin and the cell that drives it, at
+   the slow corner and without a mode (``make boundary LEVEL=rossano_bf``,
+   ``flow/rossano_bf/boundary.tcl``). Every mode holds ``scan_en`` and
+   ``test_mode`` constant and would give them no transition.
+#. Take the worst net of each group over the four positions, add 25%, and
+   round up to 5 fF. On the flow's nominal extraction, take 1.12 times the
+   net first, the slow corner's maximum RC.
+#. Take as the group's driver the weakest kit buffer whose output transition
+   on that load, from the slow Liberty, is at least the top's worst
+   transition at the pin.
 #. Rebuild both levels with the new values and check that they still cover
    the top's worst.
 
 The last step runs in ``make signoff`` on the top's sign-off extraction at the
-slow corner (``scripts/boundary_report.py --sdc``), and fails if any group's
-load falls below the top's worst net. The western column's pass outputs are
-unused and its pass inputs tied low, so the eastern column sets those groups.
+slow corner (``scripts/boundary_report.py --sdc --liberty``). It fails if any
+group's load falls below the top's worst net, or any input group's transition
+below the top's worst transition, and it reports a transition more than 25%
+above the top's. The western column's pass outputs are unused and its pass
+inputs tied low, so the eastern column sets those groups.
+
+Release 1.4 changed the top's side of these nets. The top's scan enable and
+reset trees end at each partition's ``scan_en`` and ``rst_n`` pins with a
+leaf buffer and a long wire, and the top's port buffers, held beside their
+pins, leave a long wire from each partition's ``scan_out`` to the die's edge.
+The partition's clock pin now takes one root buffer instead of a 335 um net.
+The values below were taken on the top built with this partition's flow
+(trial ``tC`` in ``runs/area-t4.rst``, flow extraction) and cover the top of
+release 1.3 (``rel10``, sign-off extraction) with 25% too.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Driver
+     - Driver in the SDC
      - Load (pF)
-     - Top's worst net, nominal (pF)
-     - Top's worst transition, nominal (ns)
+     - Top's worst net, ``tC``, nominal (pF)
+     - Top's worst net, ``rel10`` (pF)
+     - Top's worst transition, ``tC``, nominal (ns)
+     - Driver's transition on the load (ns)
    * - ``partial_out``
      -
-     - 0.115
-     - 0.088
-     - 0.557
+     - 0.135
+     - 0.087
+     - 0.106
+     - 0.160
+     -
    * - ``partial_pass_out``
      -
      - 0.205
-     - 0.089
-     - 0.399
+     - 0.085
+     - 0.102
+     - 0.160
+     -
    * - ``broadcast_pass_out``
      -
      - 0.035
-     - 0.015
-     - 0.176
+     - 0.024
+     - 0.023
+     - 0.064
+     -
    * - ``scan_out``
      -
-     - 0.035
-     - 0.024
-     - 0.160
+     - 0.210
+     - 0.150
+     - 0.046
+     - 0.249
+     -
    * - ``clk``
-     - ``sg13g2_buf_8``
-     - 0.105
-     - 0.080
-     - 0.146
+     - ``sg13g2_buf_4``
+     - 0.020
+     - 0.013
+     - 0.063
+     - 0.047
+     - 0.058
    * - ``broadcast_in``
      - ``sg13g2_buf_1``
-     - 0.130
-     - 0.102
-     - 0.392
+     - 0.140
+     - 0.099
+     - 0.094
+     - 0.450
+     - 0.885
    * - ``broadcast_pass_in``
      - ``sg13g2_buf_1``
-     - 0.120
-     - 0.093
-     - 0.416
+     - 0.145
+     - 0.099
+     - 0.114
+     - 0.547
+     - 0.916
    * - ``partial_pass_in``
-     - ``sg13g2_buf_1``
-     - 0.020
-     - 0.012
-     - 0.093
+     - ``sg13g2_buf_2``
+     - 0.045
+     - 0.029
+     - 0.022
+     - 0.077
+     - 0.16
    * - ``rst_n``
-     - ``sg13g2_buf_1``
-     - 0.175
-     - 0.136
-     - 0.172
+     - ``sg13g2_buf_2``
+     - 0.270
+     - 0.191
+     - 0.052
+     - 0.616
+     - 0.855
    * - ``scan_en``
-     - ``sg13g2_buf_1``
-     - 0.140
-     - 0.112
-     - 0.041
+     - ``sg13g2_buf_2``
+     - 0.250
+     - 0.178
+     - 0.171
+     - 0.573
+     - 0.793
    * - ``test_mode``
-     - ``sg13g2_buf_1``
-     - 0.085
-     - 0.066
-     - 0.013
+     - ``sg13g2_buf_4``
+     - 0.100
+     - 0.071
+     - 0.076
+     - 0.158
+     - 0.175
    * - ``scan_in``
-     - ``sg13g2_buf_1``
-     - 0.120
-     - 0.096
-     - 0.127
+     - ``sg13g2_buf_4``
+     - 0.145
+     - 0.083
+     - 0.114
+     - 0.217
+     - 0.244
 
-The nominal figures come from a trial build of both levels with the port
-buffers beside the pins. On the sign-off extraction of the top of commit
-``c9258f2``, four input groups' nets exceeded these loads
-(``broadcast_pass_in`` 0.123 pF, ``partial_pass_in`` 0.027 pF, ``scan_en``
-0.154 pF and ``test_mode`` 0.108 pF), so their loads were raised to about 30%
-over those nets. The committed SDC therefore holds 0.160, 0.035, 0.200 and
-0.140 pF for these four groups, and the values above for the rest. Run
-``rel6`` built a top that hung 0.049 pF on a ``scan_out`` net, against the
-0.024 pF of the table and the 0.035 pF then set, so ``scan_out`` now holds
-0.065 pF, 0.049 pF with 25% added and rounded up. The output loads were first read with the
-partition's own pin capacitance included, which the timing view gives an
-output that also feeds the partition's logic, so ``partial_pass_out`` keeps
-the larger value of that reading (0.174 pF). The check on the sign-off
-extraction of the final layouts is in the run record of the whole-design
-sign-off.
+No kit buffer fits the broadcasts. A ``sg13g2_buf_2`` gives 0.39 to 0.47 ns on
+their loads, below the top's worst, so they keep the ``sg13g2_buf_1`` at up
+to twice the top's transition. ``partial_pass_in`` takes a ``sg13g2_buf_2``
+rather than the ``sg13g2_buf_4`` that would just cover the nominal figure,
+since the slow extraction raises the top's transition. ``partial_pass_out``
+keeps 0.205 pF, from a first reading that counted the partition's own pin
+(0.174 pF), and ``partial_out`` the 0.135 pF that covered the top of trial
+``area-t3`` (0.1074 pF). The worst nets of an input group include the pin
+capacitance that the partition's view gives the pin, and the partition's
+timer adds its own net again, so an input's load errs on the heavy side.
+
+The check of the release build's top is in its run record.
 
 Exceptions
 ----------

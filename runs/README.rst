@@ -107,6 +107,18 @@ placed, SRAMs and fill apart. DRC is the marker count of the kit's rules.
      - 994,491
      - 51.4%
      - 29,205
+   * - ``area-t4``
+     - sign-off (GDS), PASS; test controls timed from the test protocol,
+       planned and held reset and scan enable trees, clock root buffer,
+       drivers and loads from this job's top (trial ``tD``)
+     - +0.892
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 995,582
+     - 51.5%
+     - 28,923
 
 ``l4-place`` is the first placement of the full RTL at 4 lanes without
 inferred clock gates, on a die of 1,650 x 1,425 um. ``l3-cg`` is the partition
@@ -132,8 +144,14 @@ setup paths in the flow for the test modes' period, which cut its tree from
 4,490 to about 1,400 buffers and the partition to 29,205 cells, and raised
 four port loads after its first top exceeded the ``scan_in`` load. Its clean
 rebuild, ``rel8``, gave another partition layout, which failed sign-off, so
-the change was taken out again and the partition is that of ``rel7``. The whole
-runs of ``make signoff`` are in the top's table.
+the change was taken out again and the partition is that of ``rel7``.
+``area-t4`` timed ``scan_en`` and ``test_mode`` at both levels from the test
+protocol, held the port buffers against the repairs, planned the reset and
+scan enable trees at placement and held them, started the clock tree at a
+root buffer beside the pin, and took the input drivers and loads from the
+top built on that partition. Its trials ``tA`` to ``tC`` and the recorded
+build ``tD`` are in ``runs/area-t4.rst``. The whole runs of ``make signoff``
+are in the top's table.
 
 Top
 ---

@@ -22,9 +22,10 @@ export DIE_HEIGHT := 1185
 export CORE_MARGIN := 2
 export UTILIZATION := 52
 export UTILIZATION_TOLERANCE := 2
-# Clock tree, timing and hold repair add about 7.6% of cell area after placement, since the placement
-# keeps little repair on the reset tree (688,238 um2 final against 639,714 um2 placed, runs/area-t2.rst).
-export FINAL_CELL_GROWTH := 1.076
+# Clock tree, timing and hold repair add about 4.9% of cell area after placement, with the reset and
+# scan enable trees planned and held at placement (665,551 um2 final against 634,465 um2 placed,
+# runs/area-t4.rst).
+export FINAL_CELL_GROWTH := 1.049
 
 # Macro rows, west to east by unit, and the keep-outs around them
 export MACRO_ROW_NORTH := sample_store
