@@ -462,7 +462,11 @@ keeps 0.205 pF, from a first reading that counted the partition's own pin
 capacitance that the partition's view gives the pin, and the partition's
 timer adds its own net again, so an input's load errs on the heavy side.
 
-The check of the release build's top is in its run record.
+On the sign-off extraction of the top of release 1.4 (run ``rel11``) every
+group passed. The top there drives each partition's ``scan_in``, ``scan_en``,
+``test_mode`` and ``rst_n`` from a buffer beside the pin, so those four
+groups see at most 0.0095 pF and 0.080 ns, far below the values above, which
+were taken before the top buffered them (``runs/rel11.rst``).
 
 Exceptions
 ----------
@@ -712,6 +716,27 @@ modes at the slow corner.
      - no failing endpoint in any mode or corner
      - +0.568 ns
      - +0.091 ns
+     -
+     -
+   * - ``rel11``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.892 ns
+     - +0.095 ns
+     - 64,683
+     - 0
+   * - ``rel11``
+     - Top, sign-off
+     - SIGNOFF PASS
+     - +0.581 ns
+     - +0.086 ns
+     - 45,126
+     - 13,018
+   * - ``rel11``
+     - Top and partitions flat, each corner's sign-off extraction
+     - no failing endpoint in any mode or corner
+     - +0.450 ns
+     - +0.086 ns
      -
      -
 

@@ -44,7 +44,7 @@ First review
        line, all buses meet the strip beside the horizontal channel.
      - First placed and globally routed top with its congestion map
        (``top-place``), and the bus plan's bits-against-tracks table on the
-       routed top of run ``rel10``, the final run. The tightest segment, the strip's
+       routed top of run ``rel11``, the final run. The tightest segment, the strip's
        west edge, carries 330 bus wires on 671 Metal3 tracks (49%), and the
        router ended with no violation.
    * - R4
@@ -53,7 +53,7 @@ First review
      - Moderate
      - Every SRAM output goes straight into a register beside the pins.
      - Placed timing at the slow corner, and flat timing of both levels in
-       the final run ``rel10``: the worst SRAM read path, the direction
+       run ``rel10``, before the area job of release 1.4: the worst SRAM read path, the direction
        grid's, has +0.793 ns of setup slack at the slow corner.
    * - R5
      - A 34-bit beam squared overflows the 32-bit power word.
@@ -105,7 +105,7 @@ First review
      - The hold-critical segments are named: eastern partitions to the strip
        stations and back.
      - Flat hold at the fast corner and hold buffers per segment in the bus
-       plan, from the final run ``rel10``. The partials from the east partitions take most of
+       plan, from run ``rel10``, before the area job of release 1.4. The partials from the east partitions take most of
        the bus hold buffers (20 north, 7 south), with flat hold of +0.225 and
        +0.219 ns at the fast corner; each partial crossing of the vertical
        channel takes two on one bit and has the tightest flat hold, +0.133

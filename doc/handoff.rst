@@ -276,7 +276,20 @@ comparison with the sign-off run's layout must find. On the views of run
 Known weaknesses
 ----------------
 
-* The timing views can give a port more slack than the netlist. They are
+* The timing views can give a port more slack than the netlist. From
+  release 1.4 (run ``rel11``) the partition's views stay within the bar of
+  3 ps at every corner: view minus netlist runs from -3 to +2 ps in setup and
+  from -4 to +2 ps in hold at the slow corner, and within 1 ps of zero
+  on the optimistic side at the typical and fast corners. Two changes closed the gap: the
+  partition's clock tree starts at a buffer beside the clock pin, so the view
+  no longer lumps a long net into that pin, and the inputs' drivers in the
+  hand-off SDC give transitions nearer the top's. The read-back leaves
+  ``scan_en`` out, since without a mode its paths are bounded by a maximum
+  delay. The top's views, which passed in release 1.3, now give
+  ``reg_wdata[2]`` up to 4.6 ps more hold slack at the slow corner, 4.0 ps at
+  the typical and 3.2 ps at the fast one, since that port's buffer stands
+  about 200 um from its pin (``signoff/pending``). The rest of this item
+  describes release 1.3. The views are
   written with the layout tool's repair aim ended (the notes in ``tools/``,
   section Timing views), so they time the layout as sign-off reads it. The
   views of commit ``c9258f2`` were written with the aim kept and gave every

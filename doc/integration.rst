@@ -394,18 +394,27 @@ Hand-off views
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those
 of the partition to ``build/beam_partition/handoff/``. ``manifest.csv`` in each
 folder lists every file with its size, SHA-256, source and run. The
-manifests of release 1.2 name the final layouts of run ``rel7``. Both hand-off
-SDCs passed their check. The top's views passed their read-back, and the
-partition's failed it by a few picoseconds at every corner, as below. The
-hand-off views document describes how each is made.
+manifests of release 1.4 name the final layouts of run ``rel11``. Both hand-off
+SDCs passed their check. The partition's views passed their read-back, and
+the top's failed it at one port, as below. The hand-off views document
+describes how each is made.
 
-The partition's timing views give at most 5.5 ps more setup slack (at the
-inputs) and 4.4 ps more hold slack (at the outputs) than its netlist on the
-slow corner's SPEF, and at most 3.8 ps more at the typical and fast corners
-(run ``rel7``). They interpolate their tables between the library's index
-steps and can't carry the wire of the clock pin's net. Where you time the
-partition by its views rather than by its netlist and SPEF, keep 10 ps of
-setup and hold margin at its ports.
+The partition's timing views give at most 2 ps more setup or hold slack than
+its netlist on the slow corner's SPEF, and at most 1 ps at the typical and
+fast corners, where the bar is 3 ps. Until release 1.3 they gave up to 5.5 ps
+(run ``rel7``), from the clock pin's net, which a view lumps into the pin, and
+from the interpolation at a 1.05 ns input transition. The clock tree now
+starts at a buffer beside the pin, and the inputs' drivers give transitions
+nearer the top's. The read-back leaves ``scan_en`` out, whose paths are bounded
+by a maximum delay without a mode. Where you time the partition by its views
+rather than by its netlist and SPEF, keep a few picoseconds of margin at its
+ports for the views' interpolation.
+
+The top's timing view gives ``reg_wdata[2]`` up to 4.6 ps more hold slack
+than the netlist at the slow corner in run ``rel11``, against the bar of 3 ps,
+because that port's buffer stands about 200 um from its pin and the view
+lumps the port's net into the pin. Keep 5 ps of hold margin at the top's
+register port where you time the top by its view.
 
 .. list-table::
    :header-rows: 1

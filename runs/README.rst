@@ -365,6 +365,16 @@ DRC the detailed router's count.
      - 0
      - 628,528
      - 35,284
+   * - ``rel11``
+     - GDS, partition PASS, top PASS; whole run of ``6e4afbf``, the area job
+       of ``area-t4``, the layouts of its build ``tD``
+     - +0.581
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 628,127
+     - 34,552
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -387,7 +397,9 @@ layouts and figures of ``rel7`` again (``runs/rel9.rst``). ``mut9`` ran the
 top's mutants with the main bench alone again, 25 of 30 as before, and
 ``mut10`` with the activity monitor as an extra bench, 27 of 30 (``runs/mut9.rst``,
 ``runs/mut10.rst``); neither has a layout. ``rel10``, the whole run with the
-extra bench, gave both levels SIGNOFF PASS (``runs/rel10.rst``).
+extra bench, gave both levels SIGNOFF PASS (``runs/rel10.rst``). ``rel11``,
+the whole run of the area job ``area-t4``, gave both levels SIGNOFF PASS
+again and the whole design 150,244 standard cells (``runs/rel11.rst``).
 The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst``, ``runs/rel5.rst`` and ``runs/rel7.rst``.
 

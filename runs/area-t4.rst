@@ -173,3 +173,48 @@ The partition of ``tD``, against release 1.3:
    * - View read-back, largest optimistic gap at the slow corner
      - 5.5 ps setup, 4.4 ps hold
      - 2 ps setup, 2 ps hold (PASS)
+
+The top of ``tD``, on that partition, with its own trees and the buffers at
+the partitions' inputs, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - ``rel10``
+     - ``tD``
+   * - Standard cells, final
+     - 35,284
+     - 34,552
+   * - Scan enable tree, buffers
+     - 1,163, 26 in series
+     - 802, 12 in series
+   * - Reset tree from the synchronizer, buffers
+     - 858, 19 in series
+     - 486, 13 in series
+   * - Sign-off setup and hold (ns)
+     - +0.538, +0.103
+     - +0.581, +0.086
+   * - Power at the workload, with the partitions (mW)
+     - 171.6
+     - 175.9
+
+The whole design places 4 x 28,923 + 34,552 = 150,244 standard cells, against
+165,564 in ``rel10`` and the job's bar of 152,000. ``rel11``, the whole run
+of the commit from an empty build, gave both final DEFs of ``tD`` byte for
+byte (``runs/rel11.rst``).
+
+Open
+----
+
+* Power rose by 4.3 mW, 1.17 mW a partition: 0.66 mW in its clock tree and
+  0.42 mW in its logic, mostly the port buffers that now start as
+  ``sg13g2_buf_4`` (``runs/rel11.rst``).
+* The partition's constraints on ``scan_in``, ``scan_en``, ``test_mode`` and
+  ``rst_n`` were taken before the top buffered those pins, and now give 5 to
+  13 times the top's transition. One more build of the partition would
+  correct them.
+* The top's held ``sg13g2_buf_4`` port buffers overlap at the register
+  port's pins, 0.84 um apart, and the legalizer moves some about 200 um away,
+  which fails the read-back of the top's views by 1.6 ps at ``reg_wdata[2]``
+  and takes the flat setup margin to +0.450 ns on that port.
