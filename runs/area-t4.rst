@@ -1,5 +1,5 @@
 area-t4: test controls, clock pin, boundary and planned trees
-============================================================
+=============================================================
 
 Why
 ---
