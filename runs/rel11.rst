@@ -87,6 +87,10 @@ Against release 1.3
    * - Reset tree, partition and top (buffers)
      - 1,324 and 858
      - 936 and 486
+   * - Cells added by the setup repair after the clock tree, partition and
+       top (removed by it)
+     - 4,338 (1,552) and 1,962 (1,778)
+     - 323 (384) and 1,554 (1,291)
    * - Hold buffers, partition and top
      - 525 (1.04%) and 753 (1.24%)
      - 610 (1.27%) and 779 (1.36%)
