@@ -421,7 +421,7 @@ release 1.3 (``rel10``, sign-off extraction) with 25% too.
      - 0.029
      - 0.022
      - 0.077
-     - 0.16
+     - 0.155
    * - ``rst_n``
      - ``sg13g2_buf_2``
      - 0.270

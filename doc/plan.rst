@@ -558,9 +558,11 @@ of at most eight loads gets a buffer at its centre, and every group of at most
 eight buffers one on the next level up. The partition's trees start at the
 port buffers of ``scan_en`` and ``rst_n``, the top's at the port buffer of
 ``scan_en`` and at the output of ``reset_sync``'s test bypass. The repairs
-leave the trees as built, as they leave the clock trunk. In each partition the
-clock tree starts at a root buffer beside the ``clk`` pin, so that the pin
-drives one short net.
+leave the trees as built, as they leave the clock trunk. The top drives each
+partition's ``scan_in``, ``scan_en``, ``test_mode`` and ``rst_n`` pin from a
+buffer of its own beside the pin, so that the long wires stay on the top's
+side. In each partition the clock tree starts at a root buffer beside the
+``clk`` pin, so that the pin drives one short net.
 
 Every SRAM output goes straight into a register beside the macro's pins,
 because the kit's clock-to-output of 5.22 ns at the slow corner leaves about
