@@ -78,7 +78,8 @@ Held from ``buffer_ports`` on, the 510 port buffers stayed, but as
 partition grew to 29,416 cells. Started as ``sg13g2_buf_4`` they need no such
 buffers: 28,801 cells, flow setup +0.597 ns. The top's route stage also
 stopped when it connected a diode at a partition pin to a held tree net
-(``ODB-0373``); it now frees the net for the diode alone.
+(the layout tool refuses a connection to a held net); it now frees the net
+for the diode alone.
 
 The boundary check on ``tC``'s top (flow extraction) failed three groups of
 the committed SDC, which the top's new trees and held port buffers had
