@@ -237,4 +237,5 @@ CI
 --
 
 CI of commit ``6e4afbf`` from a clean clone with an empty ``HOME`` passed 12
-of 12 steps in 812 s.
+of 12 steps in 812 s, and of commit ``a2f8ee0``, whose later changes are in
+documents and ``signoff/pending`` alone, in 827 s.
