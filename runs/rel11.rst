@@ -239,3 +239,14 @@ CI
 CI of commit ``6e4afbf`` from a clean clone with an empty ``HOME`` passed 12
 of 12 steps in 812 s, and of commit ``a2f8ee0``, whose later changes are in
 documents and ``signoff/pending`` alone, in 827 s.
+
+Release 1.3 rebuilt
+-------------------
+
+``make signoff THREADS=8 RUN_ID=rel10b`` of commit ``edcbd32`` from a clean
+clone beside the locked files, with an empty ``build/``, ran 2,794 s beside
+this run's CI. Both final DEFs equal those of ``rel10`` (``bf9d46c3bcff``
+and ``9b95963cf260``), both levels gave SIGNOFF PASS (30 and 31 checks, the
+lock check in), and 16 of 17 steps passed, the partition's hand-off failing
+on its view read-back as in ``rel10``.
+
