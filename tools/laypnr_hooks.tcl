@@ -13,3 +13,8 @@ set ::clock_tree_options {}
 if {[info exists ::env(CTS_MAX_SKEW)]} {
   set ::clock_tree_options [list -max_skew $::env(CTS_MAX_SKEW)]
 }
+
+# Aim the clock edges at the registers at the level's slew, where the level sets one
+if {[info exists ::env(CTS_MAX_SLEW)]} {
+  lappend ::clock_tree_options -max_slew $::env(CTS_MAX_SLEW)
+}
