@@ -124,7 +124,7 @@ $(PDN).odb: $(STAMPS)/pdn.sha
 
 # Placement with scan stitching
 $(STAMPS)/place.sha: FORCE | $(PDN).odb
-	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC_FILES) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/fanout_tree.tcl \
+	@$(PYTHON) scripts/stamp.py $@ --files $(PDN).def $(SDC_FILES) flow/common/place.tcl flow/common/port_buffers.tcl flow/common/scan_stitch.tcl flow/common/fanout_tree.tcl \
 	  $(wildcard $(LEVEL_DIR)/place.tcl $(LEVEL_DIR)/place_buffers.tcl) $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS)
 

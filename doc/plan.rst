@@ -572,6 +572,56 @@ The clock enters at the south-west corner. Insertion delay is at most 5.1 ns
 and skew at most 0.6 ns, counted flat across both levels. The static IR drop
 limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every signal port except ``clk`` has a buffer of its own, placed by
+``flow/common/port_buffers.tcl`` in the rows beside its pin and fixed there.
+Each buffer is the smallest of ``sg13g2_buf_1``, ``_2`` and ``_4`` whose
+max_capacitance, scaled by 0.125, covers its load once it stands at the pin.
+Scaled so, the buffer's edges stay near 0.25 ns at the slow corner, as on
+the reset and scan enable trees.
+
+On an east or west edge the buffers take the row level with their pins and
+are packed from the core's edge inwards. Pins stand 0.84 um apart there and a
+row is 3.78 um high, so a row takes at most 5 buffers. On a north or south
+edge each buffer stands under its pin in the nearest row whose sites are
+free. Pins stand 0.96 um apart on the top's north and south edges and
+1.92 um apart on the partition's south edge, so with a ``sg13g2_buf_4``
+(3.84 um) and the site snap of 0.48 um the buffers stagger over at most 5
+and 3 rows. The largest distance from a pin's centre to its buffer's centre
+is then as follows, where the gap is the distance from the pin's centre to
+the first site or row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - Gap (um)
+     - Largest distance (um)
+   * - Partition, east and west
+     - 1.80 and 2.04
+     - 2.04 + 4.5 x 3.84 + 3.78 / 2 = 21.21
+   * - Partition, south
+     - 3.42
+     - 3.42 + 2.5 x 3.78 + 0.24 = 13.11
+   * - Top, east
+     - 2.04
+     - 2.04 + 4.5 x 3.84 + 3.78 / 2 = 21.21
+   * - Top, north
+     - 4.68
+     - 4.68 + 4.5 x 3.78 + 0.24 = 21.93
+   * - Top, south
+     - 3.42
+     - 3.42 + 4.5 x 3.78 + 0.24 = 20.67
+
+The placement script fails when a buffer stands further from its pin than the
+level's bound, 21.3 um in the partition and 22.0 um at the top
+(``PORT_BUFFER_REACH``). A buffer that a macro or blockage keeps from these
+rows takes the nearest free site instead, and is held to the same bound. The
+floorplan checks hold every port buffer to it on the placed design in CI and
+on the final layout in ``make signoff``.
+
 SRAM selects and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

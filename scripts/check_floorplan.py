@@ -10,6 +10,7 @@ import tomllib
 
 import check_scan
 import def_reader
+import port_buffers
 import rtl_units
 
 TOLERANCE = 0.01
@@ -234,6 +235,7 @@ def main():
         macro_results, boxes = check_macros(design, sizes, core)
         checks += [("macros", lambda: macro_results),
                    ("pins", lambda: check_pins(design, boxes, core)),
+                   ("port buffers", lambda: port_buffers.check(design, sizes, os.environ)),
                    ("layers", lambda: check_layers(design, level)),
                    ("scan", lambda: check_scan.check(design, os.environ))]
         for name, run in checks:

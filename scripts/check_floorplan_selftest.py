@@ -54,6 +54,19 @@ def loosen_gate_enable(text):
     return text.replace(f" ( {gate.group(1)} SCE )", "", 1)
 
 
+def port_buffer_moved(text, port):
+    """Move the buffer of one port 200 um from its pin."""
+    net = re.search(rf"^\s+- {re.escape(port)} \( PIN {re.escape(port)} \)(.*)$", text, re.M)
+    if net is None:
+        return text
+    owner = re.search(r"\( (\S+) [AX] \)", net.group(1))
+    if owner is None:
+        return text
+    pattern = rf"(^\s+- {re.escape(owner.group(1))} \S+ .*?\+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))"
+    return re.sub(pattern, lambda match: f"{match.group(1)}{abs(int(match.group(2)) - 200000)}{match.group(3)}",
+                  text, count=1, flags=re.M)
+
+
 CASES = [
     ("macro_flipped", flip_macro, "north row, orientation FS"),
     ("keepout_missing", drop_keepout, "keep-out"),
@@ -62,6 +75,7 @@ CASES = [
     ("chain_broken", break_chain, "chain"),
     ("enable_loose", loosen_enable, "scan enables"),
     ("gate_enable_loose", loosen_gate_enable, "clock gate test enables"),
+    ("port_buffer_moved", lambda text: port_buffer_moved(text, "partial_out[5]"), "port buffer reach"),
 ]
 
 

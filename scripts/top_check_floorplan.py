@@ -10,6 +10,7 @@ import sys
 import check_floorplan
 import check_scan
 import def_reader
+import port_buffers
 import rtl_units
 
 TOLERANCE = 0.01
@@ -331,7 +332,8 @@ def main():
                        ("regions", lambda: check_regions(design, sizes, edges, core)),
                        ("lane", lambda: check_lane(design, sizes, edges)),
                        ("pins", lambda: check_pins(design, edges))]
-        checks += [("layers", lambda: check_floorplan.check_layers(design, level)),
+        checks += [("port buffers", lambda: port_buffers.check(design, sizes, os.environ)),
+                   ("layers", lambda: check_floorplan.check_layers(design, level)),
                    ("scan", lambda: check_scan.check(design, os.environ) + check_partition_chains(design))]
         for name, run in checks:
             print(f"top_check_floorplan: {name}")

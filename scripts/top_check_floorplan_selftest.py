@@ -117,6 +117,19 @@ def partition_chain_cut(text):
     return text.replace(" ( u_part1 scan_in[2] )", "", 1)
 
 
+def port_buffer_moved(text, port):
+    """Move the buffer of one port 200 um from its pin."""
+    net = re.search(rf"^\s+- {re.escape(port)} \( PIN {re.escape(port)} \)(.*)$", text, re.M)
+    if net is None:
+        return text
+    owner = re.search(r"\( (\S+) [AX] \)", net.group(1))
+    if owner is None:
+        return text
+    pattern = rf"(^\s+- {re.escape(owner.group(1))} \S+ .*?\+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))"
+    return re.sub(pattern, lambda match: f"{match.group(1)}{abs(int(match.group(2)) - 200000)}{match.group(3)}",
+                  text, count=1, flags=re.M)
+
+
 CASES = [
     ("south_row_unmirrored", south_row_unmirrored, None, "partition u_part2"),
     ("channel_widened", channel_widened, None, "vertical channel"),
@@ -130,6 +143,7 @@ CASES = [
     ("pdm_pin_over_partition", pdm_over_partition, None, "PDM pins"),
     ("chain_broken", chain_broken, None, "chain"),
     ("partition_chain_cut", partition_chain_cut, None, "partition chains"),
+    ("port_buffer_moved", lambda text: port_buffer_moved(text, "reg_wdata[2]"), None, "port buffer reach"),
     ("partition_pin_off_level", None, "partial_pass_in[5]", "level with"),
 ]
 

@@ -77,8 +77,12 @@ export SCAN_BAND := 30
 export SYNCHRONIZER_FIRST_STAGES :=
 
 # Placement
-# Port buffers stand beside their pins, so that the top sees one buffer at each pin
-export PORT_BUFFERS_AT_PINS := 1
+# Port buffers stand in rows beside their pins, each the smallest of the list whose max_capacitance,
+# scaled by the load share, covers its load there. No buffer stands further than the reach from its pin
+# (the design plan, Port buffers).
+export PORT_BUFFER_SIZES := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export PORT_BUFFER_LOAD_SHARE := 0.125
+export PORT_BUFFER_REACH := 21.3
 export PLACE_DENSITY := 0.55
 # Reset and scan enable reach their registers and clock gates through trees planned by location from their
 # port buffers. Each tree buffer is the smallest of the list whose max_capacitance, scaled by the load share,

@@ -17,35 +17,8 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Find each port's buffer
-set block [ord::get_db_block]
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    continue
-  }
-  set inst [[lindex $iterms 0] getInst]
-  if {[string match *buf* [[$inst getMaster] getName]]} {
-    lappend port_buffers [list $bterm [$inst getName]]
-  }
-}
-
-# Hold or free the port buffers for repair
-proc hold_port_buffers {hold} {
-  global block port_buffers
-  foreach pair $port_buffers {
-    lassign $pair bterm name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "place: repair removed port buffer $name of [$bterm getName]"
-    }
-    $inst setDoNotTouch $hold
-  }
-}
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+set port_buffers [find_port_buffers]
 
 # Level's own buffers, once the ports have theirs
 if {[file exists $::env(LEVEL_DIR)/place_buffers.tcl]} {
@@ -73,31 +46,21 @@ if {[info exists level_held_cells]} {
 fanout_tree_hold 1
 hold_port_buffers 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
-hold_port_buffers 0
 
-# Move each port's buffer beside its pin
+# Size each port's buffer to its load from beside its pin, then place it there by rows
 # The placer pulls a port buffer to its logic, so the pin drove or took a long wire that the other
 # level sees as load. Beside the pin, the long wire is this level's own and repair buffers it.
-if {$::env(PORT_BUFFERS_AT_PINS)} {
-  set core [$block getCoreArea]
-  foreach pair $port_buffers {
-    lassign $pair bterm name
-    set inst [$block findInst $name]
-    set pin [$bterm getBBox]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    $inst setLocation $x $y
-  }
-  puts "place: [llength $port_buffers] port buffers moved beside their pins"
-}
+# The buffers are placed by script since, moved onto their pins together, they overlap where
+# pins stand closer than a buffer is wide, and the legalizer then moves some far from their pins.
+# They stay held through repair, which would otherwise size them up beyond their rows' room.
+move_port_buffers_to_pins
+estimate_parasitics -placement
+hold_port_buffers 0
+size_port_buffers
+hold_port_buffers 1
 estimate_parasitics -placement
 repair_design
-
-# Hold the port buffers again once sized, since sign-off wants a buffer between every port and its logic
-hold_port_buffers 1
-puts "place: [llength $port_buffers] port buffers held against repair"
+place_port_buffers
 detailed_placement
 check_placement -verbose
 

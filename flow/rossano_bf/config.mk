@@ -96,7 +96,12 @@ export SYNCHRONIZER_FIRST_STAGES := u_reset_sync.stage1*
 # Each port's buffer stands beside its pin, as in the partition. Placed by its logic, the buffer left
 # the long wire to the partitions on the port's own net, which a timing view lumps into the pin's
 # capacitance: the views then gave 12 scan_in ports up to 34 ps more hold slack than the netlist.
-export PORT_BUFFERS_AT_PINS := 1
+# Port buffers stand in rows beside their pins, each the smallest of the list whose max_capacitance,
+# scaled by the load share, covers its load there. No buffer stands further than the reach from its pin
+# (the design plan, Port buffers).
+export PORT_BUFFER_SIZES := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export PORT_BUFFER_LOAD_SHARE := 0.125
+export PORT_BUFFER_REACH := 22.0
 # The partitions' test and reset inputs take a buffer each beside the pin, so that the trees and the port
 # buffers' long wires stay on the top's side
 export PARTITION_BUFFERED_INPUTS := scan_in* scan_en test_mode rst_n
