@@ -572,6 +572,45 @@ The clock enters at the south-west corner. Insertion delay is at most 5.1 ns
 and skew at most 0.6 ns, counted flat across both levels. The static IR drop
 limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top.
 
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree is sized from its sinks. Above the clock gates it
+drives 1,803 clock pins: 958 clock gates (``sg13g2_slgcp_1``, 4.6 fF), 841
+registers without a gate (2.75 fF) and the 4 SRAMs. The other 192 gates hang
+below another gate. Each gate clocks 3 to 8 registers, except 3 gates with
+65 to 128, so below a gate one leaf buffer at most drives its registers. The
+census of release 1.4's final layout (``make clock-census``) found 1,642 tree
+buffers, 352 of them above the gates, 174.5 mm of clock wire (64.1 mm above
+the gates) and 1,331 leaf buffers of 4.9 sinks on average. Above the gates
+the tree drew 7.24 mW of the partition's 34.12 mW, in 334 ``sg13g2_buf_8``
+and 57 ``sg13g2_buf_16`` chiefly, since the tree stage aimed at 84 ps of
+slew at the registers, the library's default.
+
+Sign-off holds clock pins to 150 ps at the typical corner, and the kit's
+buffers switch about 1.5 times slower at the slow corner than at the typical
+one (``sg13g2_buf_4`` on 80 fF: 0.145 ns against 0.094 ns). The tree
+therefore aims at 0.15 ns at the slow corner (``CTS_MAX_SLEW``), about
+0.1 ns at the typical corner. The other settings follow from that aim, with
+the clock wire's 0.145 fF/um:
+
+* A cluster takes 8 sinks, the library's fanout limit.
+* At the aim a ``sg13g2_buf_4`` drives 83 fF. Eight gate pins take 37 fF,
+  which leaves 46 fF or 320 um of wire. A cluster's wire is about twice its
+  half-perimeter, so a cluster spans at most 150 um
+  (``CTS_CLUSTER_DIAMETER``).
+* A ``sg13g2_buf_2`` drives 43 fF at the aim, enough for one gate's 8
+  registers (22 fF) within about 70 um, which is what a gate's registers
+  need. The buffer list is therefore ``sg13g2_buf_2`` and ``sg13g2_buf_4``
+  (``CTS_BUFFERS``). Four levels of 8 reach 4,096 sinks, so no larger
+  buffer is needed above the root buffer at the pin, and a
+  ``sg13g2_buf_8`` leaf draws about twice the power of a ``sg13g2_buf_4``
+  (19 and 9 uW at the workload).
+* A ``sg13g2_buf_4`` that drives 8 others (28 fF) has 55 fF or 380 um of
+  wire left, which sets the distance between buffers (``CTS_BUF_DISTANCE``).
+
+The results of these settings are in ``runs/rel12.rst``.
+
 Port buffers
 ~~~~~~~~~~~~
 

@@ -24,5 +24,5 @@ puts [format "clock tree: root %s at (%.2f, %.2f) um, pin at (%.2f, %.2f) um" $:
 
 # Build the tree below the root buffer
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  {*}$::clock_tree_options
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUFFERS) {*}$::clock_tree_options

@@ -163,6 +163,8 @@ export STATION_CLOCK_LEAD := 0.15
 # The library's fanout limit of 8 holds on clock nets too, so no cluster takes more sinks.
 export CTS_CLUSTER_SIZE := 8
 export CTS_BUF_DISTANCE := 400
+# The builder's trees aim at 0.15 ns at the registers at the slow corner, as the partition's do
+export CTS_MAX_SLEW := 0.15
 export CTS_MAX_SKEW := 0.15
 # Hold repair times both corners, and keeps this margin, which the SRAMs' inputs need
 export REPAIR_CORNERS := slow fast

@@ -150,7 +150,7 @@ set gated [lmap inst $gates { [$inst findITerm GCLK] getNet }]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat [list $strip_net $registers_net $memories_net $stations_net] $gated] \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  {*}$::clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
