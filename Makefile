@@ -327,4 +327,4 @@ clean-level:
 	rm -rf $(OUT)
 
 # Checks and views of the final layouts, each in a make include of its own
--include flow/flat.mk flow/netlist_checks.mk flow/handoff.mk flow/boundary.mk flow/cells.mk flow/exceptions.mk
+-include flow/flat.mk flow/netlist_checks.mk flow/handoff.mk flow/boundary.mk flow/cells.mk flow/exceptions.mk flow/power.mk

@@ -36,6 +36,9 @@ def steps():
         ("exceptions", TOP, ["exceptions", "exceptions-selftest"], ["top sign-off", "partition exceptions"]),
         ("bus tracks and buffers", TOP, ["bus-tracks", "bus-tracks-selftest"], ["top flow"]),
         ("placed cells by cause", TOP, ["cell-causes", "cell-causes-selftest"], ["top flow"]),
+        ("partition power by group", PARTITION, ["power-groups", "power-groups-selftest", "clock-census"],
+         ["partition sign-off"]),
+        ("top power by group", TOP, ["power-groups", "clock-census"], ["top sign-off"]),
     ]
 
 
