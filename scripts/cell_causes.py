@@ -1028,6 +1028,7 @@ def selftest(options, work):
         return False
 
     first = next(iter(read_components(source / "pdn.def")))
+    _, route_setup_hold = hold_counts(Log(source / "logs" / "route.log"))
     cases = [
         ("unassigned_cell", "cts.def",
          lambda text: damage_component(text, "    - spare_buffer sg13g2_buf_1 + PLACED ( 2400 3780 ) N ;"),
@@ -1035,9 +1036,10 @@ def selftest(options, work):
         ("clock_count", "logs/cts.log",
          lambda text: shift_count(text, LINES["clock_buffers"].pattern, -1), "clock tree cells"),
         # The hold repair's own line, the last of the stage; setup repair's lines are no net counts, and a
-        # shift within twice theirs passes as a note
+        # shift within twice theirs passes as a note, so the shift goes 20 beyond that
         ("hold_count", "logs/route.log",
-         lambda text: shift_count(text, LINES["hold_inserted"].pattern, 20, last=True), "hold buffers"),
+         lambda text: shift_count(text, LINES["hold_inserted"].pattern, 20 + 2 * route_setup_hold, last=True),
+         "hold buffers"),
         ("hold_count_low", "logs/cts.log",
          lambda text: shift_count(text, LINES["hold_inserted"].pattern, -60, last=True), "hold buffers"),
         ("design_count", "logs/place.log",
