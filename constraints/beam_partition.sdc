@@ -18,28 +18,29 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Port loads and drivers
-# Each group takes the worst net of its four positions in the top's extraction, with 25% or more for the
-# slow corner's wires and for changes between layouts of the top, rounded up to 5 fF. An input's net is
-# loaded onto the port and driven by the weakest kit buffer whose transition on that load covers the
-# top's worst at the pin. The broadcasts keep a sg13g2_buf_1 and its larger transition, since a
-# sg13g2_buf_2 falls below the top's on their loads. The views leave the drivers out, since a driver
-# counts into every arc, and the top drives the clock pin from its own tree.
-set_load 0.135 [get_ports {partial_out[*]}]
-set_load 0.205 [get_ports {partial_pass_out[*]}]
-set_load 0.035 [get_ports {broadcast_pass_out[*]}]
+# Each group takes the worst net of its four positions in the top's extraction, with 25% for the slow
+# corner's wires and for changes between layouts of the top, rounded up to 5 fF. An input's net is
+# loaded onto the port and driven by the strongest kit buffer whose transition on that load still covers
+# the top's worst at the pin. The broadcasts and scan_en take a larger transition, since the next
+# stronger buffer falls below the top's on their loads. test_mode keeps a sg13g2_buf_2, since a
+# sg13g2_buf_4 covers the top's transition by 5% only. The views leave the drivers out, since a
+# driver counts into every arc, and the top drives the clock pin from its own tree.
+set_load 0.130 [get_ports {partial_out[*]}]
+set_load 0.135 [get_ports {partial_pass_out[*]}]
+set_load 0.020 [get_ports {broadcast_pass_out[*]}]
 # scan_out takes the top's wire from the partition's pin to the top's own port buffer at the die's edge.
-set_load 0.210 [get_ports {scan_out[*]}]
+set_load 0.150 [get_ports {scan_out[*]}]
 if {![info exists timing_view] || !$timing_view} {
-    set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports {broadcast_in[*] broadcast_pass_in[*]}]
-    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {partial_pass_in[*] rst_n scan_en}]
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {test_mode scan_in[*] clk}]
-    set_load 0.140 [get_ports {broadcast_in[*]}]
-    set_load 0.145 [get_ports {broadcast_pass_in[*]}]
-    set_load 0.045 [get_ports {partial_pass_in[*]}]
-    set_load 0.270 [get_ports rst_n]
-    set_load 0.250 [get_ports scan_en]
-    set_load 0.100 [get_ports test_mode]
-    set_load 0.145 [get_ports {scan_in[*]}]
+    set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports {broadcast_in[*] broadcast_pass_in[*] rst_n scan_en}]
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports test_mode]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {partial_pass_in[*] scan_in[*] clk}]
+    set_load 0.135 [get_ports {broadcast_in[*]}]
+    set_load 0.120 [get_ports {broadcast_pass_in[*]}]
+    set_load 0.025 [get_ports {partial_pass_in[*]}]
+    set_load 0.010 [get_ports rst_n]
+    set_load 0.015 [get_ports scan_en]
+    set_load 0.010 [get_ports test_mode]
+    set_load 0.015 [get_ports {scan_in[*]}]
     set_load 0.020 [get_ports clk]
 }
 

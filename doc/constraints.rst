@@ -313,48 +313,50 @@ Partition boundary conditions
 The partition's SDC loads each port group with the net that the top hangs on
 it in the worst of the four positions, and drives each input group with a kit
 buffer that gives about the top's transition at the pin. The port buffers
-stand beside their pins (``PORT_BUFFERS_AT_PINS`` in the partition's
-settings), so the top sees one buffer input at each partition input and one
-buffer output at each output. An output group's load is the top's wire and
-receiving pins. An input group's net is the top's wire and receivers, set as a
-load on the port. The sign-off configuration of the partition gives the same
-drivers and loads in its ``[[timing.port]]`` entries, so that sign-off holds
-the SDC to them. The timing views leave the input drivers and loads out, since
-a driver would be counted into every arc and the top gives the views its own
-wires.
+stand beside their pins (the design plan, Port buffers), so the top sees one
+buffer input at each partition input and one buffer output at each output.
+An output group's load is the top's wire and receiving pins. An input group's
+net is the top's wire and receivers, set as a load on the port. The sign-off
+configuration of the partition gives the same drivers and loads in its
+``[[timing.port]]`` entries, so that sign-off holds the SDC to them. The
+timing views leave the input drivers and loads out, since a driver would be
+counted into every arc and the top gives the views its own wires.
 
 The values are derived as follows:
 
-#. Build the partition and the top with the flow, and extract the top.
+#. Build the partition and the top, and sign off the top.
 #. For each partition pin of each of the four copies, read the net that the
-   top hangs on it, the transition at the pin and the cell that drives it, at
-   the slow corner and without a mode (``make boundary LEVEL=rossano_bf``,
-   ``flow/rossano_bf/boundary.tcl``). Every mode holds ``scan_en`` and
-   ``test_mode`` constant and would give them no transition.
+   top hangs on it, the transition at the pin and the cell that drives it, on
+   the top's sign-off extraction at the slow corner and without a mode
+   (``make boundary LEVEL=rossano_bf``, ``flow/rossano_bf/boundary.tcl``).
+   Every mode holds ``scan_en`` and ``test_mode`` constant and would give
+   them no transition.
 #. Take the worst net of each group over the four positions, add 25%, and
-   round up to 5 fF. On the flow's nominal extraction, take 1.12 times the
-   net first, the slow corner's maximum RC.
-#. Take as the group's driver the weakest kit buffer whose output transition
-   on that load, from the slow Liberty, is at least the top's worst
-   transition at the pin.
+   round up to 5 fF.
+#. Take as the group's driver the strongest kit buffer whose output
+   transition on that load, from the slow Liberty, is still at least the
+   top's worst transition at the pin.
 #. Rebuild both levels with the new values and check that they still cover
    the top's worst.
 
-The last step runs in ``make signoff`` on the top's sign-off extraction at the
-slow corner (``scripts/boundary_report.py --sdc --liberty``). It fails if any
-group's load falls below the top's worst net, or any input group's transition
-below the top's worst transition, and it reports a transition more than 25%
-above the top's. The western column's pass outputs are unused and its pass
-inputs tied low, so the eastern column sets those groups.
+The last step runs in ``make signoff`` (``scripts/boundary_report.py --sdc
+--liberty``). It fails if any group's load falls below the top's worst net,
+or any input group's transition below the top's worst transition. Each
+group's band reaches from the top's worst to the derived value: a load up to
+the worst net with 25%, rounded up to 5 fF, and a transition up to 25% above
+the top's. A value outside its band is reported with its reason, which is
+either that the next stronger kit buffer falls below the top's transition or
+that the value was set from an earlier top. The western column's pass outputs
+are unused and its pass inputs tied low, so the eastern column sets those
+groups.
 
-Release 1.4 changed the top's side of these nets. The top's scan enable and
-reset trees end at each partition's ``scan_en`` and ``rst_n`` pins with a
-leaf buffer and a long wire, and the top's port buffers, held beside their
-pins, leave a long wire from each partition's ``scan_out`` to the die's edge.
-The partition's clock pin now takes one root buffer instead of a 335 um net.
-The values below were taken on the top built with this partition's flow
-(trial ``tC`` in ``runs/area-t4.rst``, flow extraction) and cover the top of
-release 1.3 (``rel10``, sign-off extraction) with 25% too.
+The values below were taken from the sign-off extraction of the top of trial
+``t5`` (``runs/rel12.rst``), which was built with this partition's port
+buffers and clock tree and with the top's buffers beside each partition's
+``scan_in``, ``scan_en``, ``test_mode`` and ``rst_n`` pins. Before, these four
+groups kept loads of 0.100 to 0.270 pF, set while the top's trees reached
+those pins over long wires, and gave 4 to 13 times the top's transition on
+the top of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -362,111 +364,91 @@ release 1.3 (``rel10``, sign-off extraction) with 25% too.
    * - Group
      - Driver in the SDC
      - Load (pF)
-     - Top's worst net, ``tC``, nominal (pF)
-     - Top's worst net, ``rel10`` (pF)
-     - Top's worst transition, ``tC``, nominal (ns)
+     - Top's worst net, ``t5`` (pF)
+     - Top's worst transition, ``t5`` (ns)
      - Driver's transition on the load (ns)
    * - ``partial_out``
      -
-     - 0.135
-     - 0.087
-     - 0.106
-     - 0.160
+     - 0.130
+     - 0.1001
+     - 0.172
      -
    * - ``partial_pass_out``
      -
-     - 0.205
-     - 0.085
-     - 0.102
-     - 0.160
+     - 0.135
+     - 0.1049
+     - 0.183
      -
    * - ``broadcast_pass_out``
      -
-     - 0.035
-     - 0.024
-     - 0.023
-     - 0.064
+     - 0.020
+     - 0.0155
+     - 0.077
      -
    * - ``scan_out``
      -
-     - 0.210
      - 0.150
-     - 0.046
-     - 0.249
+     - 0.1169
+     - 0.197
      -
    * - ``clk``
      - ``sg13g2_buf_4``
      - 0.020
-     - 0.013
-     - 0.063
-     - 0.047
+     - 0.0148
+     - 0.049
      - 0.058
    * - ``broadcast_in``
      - ``sg13g2_buf_1``
-     - 0.140
-     - 0.099
-     - 0.094
-     - 0.450
-     - 0.885
+     - 0.135
+     - 0.1057
+     - 0.454
+     - 0.854
    * - ``broadcast_pass_in``
      - ``sg13g2_buf_1``
-     - 0.145
-     - 0.099
-     - 0.114
-     - 0.547
-     - 0.916
+     - 0.120
+     - 0.0957
+     - 0.405
+     - 0.761
    * - ``partial_pass_in``
-     - ``sg13g2_buf_2``
-     - 0.045
-     - 0.029
-     - 0.022
-     - 0.077
-     - 0.155
-   * - ``rst_n``
-     - ``sg13g2_buf_2``
-     - 0.270
-     - 0.191
-     - 0.052
-     - 0.616
-     - 0.855
-   * - ``scan_en``
-     - ``sg13g2_buf_2``
-     - 0.250
-     - 0.178
-     - 0.171
-     - 0.573
-     - 0.793
-   * - ``test_mode``
      - ``sg13g2_buf_4``
-     - 0.100
-     - 0.071
-     - 0.076
-     - 0.158
-     - 0.175
+     - 0.025
+     - 0.0172
+     - 0.053
+     - 0.065
+   * - ``rst_n``
+     - ``sg13g2_buf_1``
+     - 0.010
+     - 0.0062
+     - 0.070
+     - 0.078
+   * - ``scan_en``
+     - ``sg13g2_buf_1``
+     - 0.015
+     - 0.0083
+     - 0.075
+     - 0.109
+   * - ``test_mode``
+     - ``sg13g2_buf_2``
+     - 0.010
+     - 0.0047
+     - 0.041
+     - 0.050
    * - ``scan_in``
      - ``sg13g2_buf_4``
-     - 0.145
-     - 0.083
-     - 0.114
-     - 0.217
-     - 0.244
+     - 0.015
+     - 0.0093
+     - 0.046
+     - 0.050
 
-No kit buffer fits the broadcasts. A ``sg13g2_buf_2`` gives 0.39 to 0.47 ns on
-their loads, below the top's worst, so they keep the ``sg13g2_buf_1`` at up
-to twice the top's transition. ``partial_pass_in`` takes a ``sg13g2_buf_2``
-rather than the ``sg13g2_buf_4`` that would just cover the nominal figure,
-since the slow extraction raises the top's transition. ``partial_pass_out``
-keeps 0.205 pF, from a first reading that counted the partition's own pin
-(0.174 pF), and ``partial_out`` the 0.135 pF that covered the top of trial
-``area-t3`` (0.1074 pF). The worst nets of an input group include the pin
+Three input groups lie above their transition band, since no kit buffer fits
+them. A ``sg13g2_buf_2`` gives 0.435 and 0.388 ns on the broadcasts' loads,
+below the top's worst, so they keep the ``sg13g2_buf_1`` at about 1.9 times
+the top's transition, and on ``scan_en`` a ``sg13g2_buf_2`` gives 0.065 ns
+against 0.075 ns. ``test_mode`` keeps a ``sg13g2_buf_2``: a ``sg13g2_buf_4``
+gives 0.043 ns, which covers the top's 0.041 ns by 5% only, and the top of
+release 1.4 gave 0.045 ns. The worst nets of an input group include the pin
 capacitance that the partition's view gives the pin, and the partition's
 timer adds its own net again, so an input's load errs on the heavy side.
-
-On the sign-off extraction of the top of release 1.4 (run ``rel11``) every
-group passed. The top there drives each partition's ``scan_in``, ``scan_en``,
-``test_mode`` and ``rst_n`` from a buffer beside the pin, so those four
-groups see at most 0.0095 pF and 0.080 ns, far below the values above, which
-were taken before the top buffered them (``runs/rel11.rst``).
 
 Exceptions
 ----------

@@ -29,8 +29,13 @@ TABLE_COLUMNS = ("instance", "pin", "direction", "load_pf", "wire_pf", "transiti
 # A driving cell without -input_transition switches its input in zero time in the timer, and the Liberty
 # gives no default input transition, so the tables are read at 0 ns and extrapolated.
 DRIVER_INPUT_TRANSITION = 0.0
-# A driving cell's transition more than this far above the top's worst is reported, not failed
+# Each group's band: a load up to the top's worst net with this margin, rounded up to the load step, and a
+# driving cell's transition up to this far above the top's worst. A value beyond its band is reported with
+# its reason, not failed.
+LOAD_MARGIN = 1.25
 TRANSITION_MARGIN = 1.25
+# Kit buffers from weakest to strongest, for the reason a driving cell's transition lies above its band
+KIT_BUFFERS = ("sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16")
 
 
 def round_up(value, step):
@@ -238,7 +243,11 @@ def main():
             verdict = "PASS" if given[name] >= measured else "FAIL"
             if verdict == "FAIL":
                 short.append(name)
-            lines.append(f"  {name:20s} {verdict}: set_load {given[name]:.3f} pF, top's worst net {measured:.4f} pF")
+            band = round_up(LOAD_MARGIN * measured, LOAD_STEP_PF)
+            note = (f", inside its band up to {band:.3f} pF" if given[name] <= band + 1e-9 else
+                    f", above its band of {band:.3f} pF, so set from an earlier top")
+            lines.append(f"  {name:20s} {verdict}: set_load {given[name]:.3f} pF, top's worst net {measured:.4f} pF"
+                         + (note if verdict == "PASS" else ""))
 
         # Hold each input's driving cell, on the group's load, to the top's worst transition
         lines.append("")
@@ -261,7 +270,16 @@ def main():
             verdict = "PASS" if transition >= measured else "FAIL"
             if verdict == "FAIL":
                 short.append(name)
-            note = f", more than {TRANSITION_MARGIN - 1:.0%} above" if transition > TRANSITION_MARGIN * measured else ""
+            note = ", inside its band"
+            if transition > TRANSITION_MARGIN * measured:
+                stronger = KIT_BUFFERS[KIT_BUFFERS.index(cell) + 1] if cell in KIT_BUFFERS[:-1] else None
+                faster = liberty.output_transition(stronger, pin, given[name]) if stronger else None
+                if faster is not None and faster < measured:
+                    note = (f", more than {TRANSITION_MARGIN - 1:.0%} above, since {stronger} gives {faster:.3f} ns "
+                            f"on that load, below the top's")
+                else:
+                    note = (f", more than {TRANSITION_MARGIN - 1:.0%} above, so set from an earlier top"
+                            + (f" ({stronger} gives {faster:.3f} ns)" if stronger else ""))
             lines.append(f"  {name:20s} {verdict}: {cell} on {given[name]:.3f} pF gives {transition:.3f} ns, "
                          f"top's worst transition {measured:.3f} ns ({transition / measured:.2f} times{note})")
     pathlib.Path(args.report).write_text("\n".join(lines) + "\n")

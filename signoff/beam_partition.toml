@@ -29,17 +29,17 @@ sdc = ["constraints/beam_partition_capture.sdc"]
 # Drivers and loads are the top's worst of the four positions, as the SDC gives them. Each group's
 # entry stands ahead of the one for every port, so that its driver and load bind.
 [[timing.port]]
-name = ["broadcast_in*", "broadcast_pass_in*"]
+name = ["broadcast_in*", "broadcast_pass_in*", "scan_en"]
 input_pct = [0, 55]
 driver = "sg13g2_buf_1"
 
 [[timing.port]]
-name = ["partial_pass_in*", "scan_en"]
+name = ["test_mode"]
 input_pct = [0, 55]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
-name = ["test_mode", "scan_in*"]
+name = ["partial_pass_in*", "scan_in*"]
 input_pct = [0, 55]
 driver = "sg13g2_buf_4"
 
@@ -47,27 +47,27 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["rst_n"]
 input_pct = [0, 30]
-driver = "sg13g2_buf_2"
+driver = "sg13g2_buf_1"
 
 [[timing.port]]
 name = ["partial_out*"]
 output_pct = [0, 55]
-load_ff = 135
+load_ff = 130
 
 [[timing.port]]
 name = ["partial_pass_out*"]
 output_pct = [0, 55]
-load_ff = 205
+load_ff = 135
 
 [[timing.port]]
 name = ["broadcast_pass_out*"]
 output_pct = [0, 55]
-load_ff = 35
+load_ff = 20
 
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0, 55]
-load_ff = 210
+load_ff = 150
 
 # The clock pin, driven by the top's balance buffer
 [[timing.port]]
