@@ -168,3 +168,34 @@ Follow-up review
      - The tag holds valid, kind and a 6-bit round index. The last round is
        recognized by its index.
      - Partition bench ``workload`` (round indices of every word).
+
+Changes open after layout
+-------------------------
+
+Each row is a cause found in a layout run that only an RTL change can remove.
+The RTL stays as released, so each change is listed here and not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Cause
+     - Severity
+     - Change
+     - Found by
+   * - L1
+     - The top's registers draw 25.24 mW at the workload, 67% of the top's own
+       37.60 mW, since 3,412 of its 5,473 registers have no load enable and
+       are clocked every cycle: 978 in the bus stations (5.73 mW), 1,220 in
+       the canceller (2.90 mW), 599 in the combiner (3.55 mW), 575 in the
+       steering and power map units and 40 elsewhere. A register without an
+       enable takes about 4.6 uW, a gated one a fraction of that. Another
+       2,061 registers have enables, but synthesis gave the top 19 clock
+       gates only, and its reasons were not read.
+     - Minor
+     - Give the bus stations and the canceller's and combiner's pipeline
+       registers the valid of the word that they hold as a load enable, so
+       that synthesis turns them into clock gates as in the partition.
+     - Power by group and by register of trial ``t5``
+       (``runs/rel12.rst``). The workload power target is met without it.
