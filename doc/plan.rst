@@ -601,13 +601,21 @@ the clock wire's 0.145 fF/um:
   (``CTS_CLUSTER_DIAMETER``).
 * A ``sg13g2_buf_2`` drives 43 fF at the aim, enough for one gate's 8
   registers (22 fF) within about 70 um, which is what a gate's registers
-  need. The buffer list is therefore ``sg13g2_buf_2`` and ``sg13g2_buf_4``
-  (``CTS_BUFFERS``). Four levels of 8 reach 4,096 sinks, so no larger
-  buffer is needed above the root buffer at the pin, and a
-  ``sg13g2_buf_8`` leaf draws about twice the power of a ``sg13g2_buf_4``
-  (19 and 9 uW at the workload).
-* A ``sg13g2_buf_4`` that drives 8 others (28 fF) has 55 fF or 380 um of
-  wire left, which sets the distance between buffers (``CTS_BUF_DISTANCE``).
+  need. A leaf takes ``sg13g2_buf_2`` or ``sg13g2_buf_4`` by its load.
+* Above the leaves a ``sg13g2_buf_8`` drives 0.17 pF at the aim: 8 buffer
+  inputs (28 fF of ``sg13g2_buf_4``, 64 fF of ``sg13g2_buf_8``) and 730 to
+  970 um of wire. The wire's own delay
+  limits the span instead: at 500 um it is 0.045 ns (half of 2.49 ohm/um
+  times 0.145 fF/um times the length squared), and the edge at the far end
+  stays near the aim. This sets the distance between buffers
+  (``CTS_BUF_DISTANCE``), and the buffer list is ``sg13g2_buf_2``, ``_4``
+  and ``_8`` (``CTS_BUFFERS``). The kit's ``sg13g2_buf_16`` is not needed.
+* A tree of ``sg13g2_buf_2`` and ``_4`` alone, 380 um apart, drew 0.8 mW
+  less in trial ``t7`` but took 2.69 ns of insertion at the slow corner
+  against 1.64 ns. The on-chip variation derates on its longer unshared
+  clock paths cost 1,632 hold buffers against 726. With them the whole
+  design would have placed about 155,000 cells (4 x 30,071 and the top's
+  34,848 of trial ``t5``), over its bar of 152,000.
 
 The results of these settings are in ``runs/rel12.rst``.
 

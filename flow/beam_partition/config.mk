@@ -97,13 +97,13 @@ export FANOUT_TREE_LOAD_SHARE := 0.125
 export CLOCK_ROOT_BUFFER := sg13g2_buf_8
 # The tree aims at 0.15 ns at the registers at the slow corner, about 0.1 ns at the typical one, where
 # sign-off allows 150 ps. The library's fanout limit of 8 holds on clock nets too, so no cluster takes more
-# sinks. At the aim a sg13g2_buf_4 drives 8 clock gates within 150 um, or 8 buffers over 380 um of wire,
-# and no larger buffer is needed (the design plan, Partition clock tree).
+# sinks. At the aim a sg13g2_buf_4 drives 8 clock gates within 150 um, and a sg13g2_buf_8 8 buffers over
+# 500 um of wire (the design plan, Partition clock tree).
 export CTS_MAX_SLEW := 0.15
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 150
-export CTS_BUF_DISTANCE := 380
-export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4
+export CTS_BUF_DISTANCE := 500
+export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_MAX_SKEW := 0.15
 # Hold repair times both corners, and keeps this margin, which the SRAMs' inputs need
 export REPAIR_CORNERS := slow fast
