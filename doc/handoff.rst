@@ -71,14 +71,16 @@ The committed constraints of both levels count every port budget from the
 register whose clock arrival is nearest the mean (``at_mean_arrival``), a
 procedure of the sign-off command that the chip's tools do not have. The
 hand-off SDC sets the same budgets against ``clk_io``, a virtual clock with the
-period and uncertainties of ``clk``. Its source latency is the mean arrival of
-``clk`` at the level's own registers on the final layout, given as an early and
-a late value for each corner. These are the means of the registers' early and
-late arrivals, because the 5% derates apply to the reference register's clock
-path in the committed reading but not to a latency. Their midpoint is the
-figure that ``mean_clock_arrival clk`` reports. The latency must be a source
-latency, since a virtual clock's network latency is dropped once the tree is
-built.
+period and uncertainties of ``clk``. Its source latency is the arrival of
+``clk`` at that reference register on the final layout, given as an early and
+a late value for each corner. These are the register's own early and late
+arrivals, with the 5% derates that the committed reading applies to its clock
+path, since a latency takes no derate. The mean of the level's registers
+stands beside them in the arrival table. It was the latency until trial
+``t9``, where the reference register's midpoint lay 3.8 ps from the mean at
+the slow corner and the hand-off check failed at its 3 ps tolerance. The
+latency must be a source latency, since a virtual clock's network latency is
+dropped once the tree is built.
 
 Set ``corner`` (``slow``, ``typ`` or ``fast``) and ``mode`` (``func``,
 ``shift`` or ``capture``) before you read the file. The mode sets the period

@@ -11,6 +11,8 @@ CORNERS = ("slow", "typ", "fast")
 SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] ([\w.]+)\]\s*$")
 SIGNOFF_HELPER = re.compile(r"^\s*source\s+/opt/signoff/\S+\s*$")
 MEAN_ARRIVAL = re.compile(r"\[at_mean_arrival \w+\]")
+# The budgets' reference register stands this near the mean arrival, in ns, with thousands of registers
+REFERENCE_GAP = 0.010
 
 
 def inline(path, virtual_clock, sources, seen=()):
@@ -69,6 +71,10 @@ def main():
             sys.exit(f"handoff_sdc: {corner} arrivals out of order: early {early}, mean {mean}, late {late}")
         if abs((early + late) / 2 - mean) > 0.0005:
             sys.exit(f"handoff_sdc: {corner} mean {mean} is not the midpoint of {early} and {late}")
+        reference = (float(rows[corner]["reference_early_ns"]) + float(rows[corner]["reference_late_ns"])) / 2
+        if abs(reference - mean) > REFERENCE_GAP:
+            sys.exit(f"handoff_sdc: {corner} reference {rows[corner]['reference']} at {reference:.4f} ns stands "
+                     f"more than {REFERENCE_GAP} ns from the mean {mean:.4f} ns")
     means = [float(rows[corner]["mean_ns"]) for corner in CORNERS]
     if not means[0] > means[1] > means[2]:
         sys.exit(f"handoff_sdc: mean arrivals {means} do not fall from slow to fast")
@@ -89,18 +95,19 @@ def main():
         f"# with the clock arrivals measured on {args.layout}.\n",
         "# Rebuild it with make handoff, and do not edit it.\n",
         "\n",
-        "# Mean early and late arrival of clk at the registers, in ns\n",
+        "# Early and late arrival of clk at the register nearest the mean, which the budgets count from, in ns\n",
         "set clock_io_arrival {\n",
     ]
     for corner in CORNERS:
         row = rows[corner]
-        header.append(f"    {corner} {{early {float(row['early_ns']):.4f} late {float(row['late_ns']):.4f}}}\n")
+        header.append(f"    {corner} {{early {float(row['reference_early_ns']):.4f} "
+                      f"late {float(row['reference_late_ns']):.4f}}}\n")
     header.append("}\n")
     args.sdc.write_text("".join(header) + "".join(body[1:]))
 
     # Keep the measurement beside it
-    fields = ["corner", "registers", "early_ns", "late_ns", "mean_ns", "port_registers", "port_mean_ns",
-              "port_min_ns", "port_max_ns"]
+    fields = ["corner", "registers", "early_ns", "late_ns", "mean_ns", "reference", "reference_early_ns",
+              "reference_late_ns", "port_registers", "port_mean_ns", "port_min_ns", "port_max_ns"]
     with args.table.open("w", newline="") as table:
         writer = csv.DictWriter(table, fieldnames=fields, extrasaction="ignore")
         writer.writeheader()
@@ -108,8 +115,9 @@ def main():
             writer.writerow(rows[corner])
     for corner in CORNERS:
         row = rows[corner]
-        print(f"handoff_sdc: {corner} clk_io latency early {float(row['early_ns']):.4f} ns, "
-              f"late {float(row['late_ns']):.4f} ns ({row['registers']} registers)")
+        print(f"handoff_sdc: {corner} clk_io latency early {float(row['reference_early_ns']):.4f} ns, "
+              f"late {float(row['reference_late_ns']):.4f} ns at {row['reference']} "
+              f"(mean of {row['registers']} registers {float(row['mean_ns']):.4f} ns)")
     print(f"handoff_sdc: wrote {args.sdc} and {args.table}")
 
 

@@ -75,6 +75,15 @@ if {abs(($early + $late) / 2 - $mean) > 0.0005} {
 }
 puts "handoff arrival: $::env(CORNER) $count registers, early $early ns, late $late ns, mean $mean ns"
 
+# Take the register that the committed constraints count their budgets from, the one nearest the mean
+# Its own early and late arrivals, not the means, give the budgets that sign-off reads.
+set reference [get_full_name [lindex [at_mean_arrival clk] end]]
+if {![dict exists $registers $reference]} {
+  error "handoff arrival: the budgets' reference $reference is none of the registers averaged"
+}
+lassign [dict get $registers $reference] reference_early reference_late
+puts "handoff arrival: reference $reference, early $reference_early ns, late $reference_late ns"
+
 # Registers at the far end of every data port's paths, for the record, without the clock, reset and
 # test control ports, whose paths reach nearly every register
 set budgeted {}
@@ -105,7 +114,8 @@ puts "handoff arrival: [llength $port_times] port registers, mean $port_mean ns"
 
 # Write the corner's line
 set table [open $::env(ARRIVAL_OUT) w]
-puts $table "corner,registers,early_ns,late_ns,mean_ns,port_registers,port_mean_ns,port_min_ns,port_max_ns"
-puts $table [format "%s,%d,%.6f,%.6f,%.6f,%d,%.6f,%.6f,%.6f" $::env(CORNER) $count $early $late $mean \
+puts $table "corner,registers,early_ns,late_ns,mean_ns,reference,reference_early_ns,reference_late_ns,port_registers,port_mean_ns,port_min_ns,port_max_ns"
+puts $table [format "%s,%d,%.6f,%.6f,%.6f,%s,%.6f,%.6f,%d,%.6f,%.6f,%.6f" $::env(CORNER) $count $early $late $mean \
+  $reference $reference_early $reference_late \
   [llength $port_times] $port_mean [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]]
 close $table
