@@ -1,28 +1,28 @@
 name,figure,value
 beam_partition,bench_cycles,1491
-beam_partition,cell_area_um2,665551
+beam_partition,cell_area_um2,656642
 beam_partition,core_area_um2,1.93435e+06
 beam_partition,die_area_um2,1.95525e+06
 beam_partition,excepted_endpoints,0
 beam_partition,exceptions,3
-beam_partition,hold_slack_ns,0.094993
+beam_partition,hold_slack_ns,0.08964
 beam_partition,period_ns,7.2338
-beam_partition,power_mw,34.1192
-beam_partition,setup_slack_ns,0.892035
-beam_partition,synth_cells,20462
+beam_partition,power_mw,31.7625
+beam_partition,setup_slack_ns,0.520938
+beam_partition,synth_cells,20461
 beam_partition,timed_endpoints,64683
-beam_partition,wire_length_um,2.08722e+06
+beam_partition,wire_length_um,2.11064e+06
 rossano_bf,bench_sample_cycles,2880
-rossano_bf,cell_area_um2,628127
+rossano_bf,cell_area_um2,627772
 rossano_bf,core_area_um2,9.95115e+06
 rossano_bf,die_area_um2,9.99886e+06
 rossano_bf,excepted_endpoints,13018
 rossano_bf,exceptions,8
-rossano_bf,hold_slack_ns,0.085769
+rossano_bf,hold_slack_ns,0.127259
 rossano_bf,max_delays_ns,20
 rossano_bf,period_ns,7.2338
-rossano_bf,power_mw,175.914
-rossano_bf,setup_slack_ns,0.580672
-rossano_bf,synth_cells,25160
+rossano_bf,power_mw,164.753
+rossano_bf,setup_slack_ns,0.604144
+rossano_bf,synth_cells,25445
 rossano_bf,timed_endpoints,45126
-rossano_bf,wire_length_um,2.39824e+06
+rossano_bf,wire_length_um,2.40891e+06
