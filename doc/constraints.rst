@@ -721,6 +721,27 @@ modes at the slow corner.
      - +0.086 ns
      -
      -
+   * - ``rel12``
+     - Partition, sign-off
+     - SIGNOFF PASS
+     - +0.521 ns
+     - +0.090 ns
+     - 64,683
+     - 0
+   * - ``rel12``
+     - Top, sign-off
+     - SIGNOFF PASS
+     - +0.604 ns
+     - +0.127 ns
+     - 45,126
+     - 13,018
+   * - ``rel12``
+     - Top and partitions flat, each corner's sign-off extraction
+     - no failing endpoint in any mode or corner
+     - +0.518 ns
+     - +0.090 ns
+     -
+     -
 
 The release run ``rel5`` had the partition's boundary conditions of the
 section above, with the input loads raised after the boundary check of

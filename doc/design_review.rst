@@ -44,7 +44,7 @@ First review
        line, all buses meet the strip beside the horizontal channel.
      - First placed and globally routed top with its congestion map
        (``top-place``), and the bus plan's bits-against-tracks table on the
-       routed top of run ``rel11``, the final run. The tightest segment, the strip's
+       routed top of run ``rel12``, the final run. The tightest segment, the strip's
        west edge, carries 330 bus wires on 671 Metal3 tracks (49%), and the
        router ended with no violation.
    * - R4

@@ -287,10 +287,11 @@ Known weaknesses
   no longer lumps a long net into that pin, and the inputs' drivers in the
   hand-off SDC give transitions nearer the top's. The read-back leaves
   ``scan_en`` out, since without a mode its paths are bounded by a maximum
-  delay. The top's views, which passed in release 1.3, now give
-  ``reg_wdata[2]`` up to 4.6 ps more hold slack at the slow corner, 4.0 ps at
-  the typical and 3.2 ps at the fast one, since that port's buffer stands
-  about 200 um from its pin (``signoff/pending``). The rest of this item
+  delay. The top's views gave ``reg_wdata[2]`` up to 4.6 ps more hold slack
+  in release 1.4, since that port's buffer stood about 200 um from its pin.
+  With every port buffer placed beside its pin (release 1.5, run
+  ``rel12``) they read back within 2 ps at the slow corner and 1 ps at the
+  others. The rest of this item
   describes release 1.3. The views are
   written with the layout tool's repair aim ended (the notes in ``tools/``,
   section Timing views), so they time the layout as sign-off reads it. The

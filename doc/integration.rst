@@ -394,9 +394,8 @@ Hand-off views
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those
 of the partition to ``build/beam_partition/handoff/``. ``manifest.csv`` in each
 folder lists every file with its size, SHA-256, source and run. The
-manifests of release 1.4 name the final layouts of run ``rel11``. Both hand-off
-SDCs passed their check. The partition's views passed their read-back, and
-the top's failed it at one port, as below. The hand-off views document
+manifests of release 1.5 name the final layouts of run ``rel12``. Both hand-off
+SDCs passed their check, and both levels' views passed their read-back. The hand-off views document
 describes how each is made.
 
 The partition's timing views give at most 2 ps more setup or hold slack than
@@ -410,11 +409,11 @@ by a maximum delay without a mode. Where you time the partition by its views
 rather than by its netlist and SPEF, keep a few picoseconds of margin at its
 ports for the views' interpolation.
 
-The top's timing view gives ``reg_wdata[2]`` up to 4.6 ps more hold slack
-than the netlist at the slow corner in run ``rel11``, against the bar of 3 ps,
-because that port's buffer stands about 200 um from its pin and the view
-lumps the port's net into the pin. Keep 5 ps of hold margin at the top's
-register port where you time the top by its view.
+The top's timing views give at most 2 ps more setup or hold slack than its
+netlist at the slow corner in run ``rel12``, and at most 1 ps at the others.
+In release 1.4 they gave ``reg_wdata[2]`` 4.6 ps, while that port's buffer
+stood about 200 um from its pin. Every port buffer now stands within 22 um
+of its pin.
 
 .. list-table::
    :header-rows: 1

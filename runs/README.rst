@@ -375,6 +375,16 @@ DRC the detailed router's count.
      - 0
      - 628,127
      - 34,552
+   * - ``rel12``
+     - GDS, partition PASS, top PASS; whole run of ``8baf6cb``, port buffers
+       beside their pins and the tree for power, the layouts of ``t9``
+     - +0.604
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 627,772
+     - 34,916
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -400,6 +410,9 @@ top's mutants with the main bench alone again, 25 of 30 as before, and
 extra bench, gave both levels SIGNOFF PASS (``runs/rel10.rst``). ``rel11``,
 the whole run of the area job ``area-t4``, gave both levels SIGNOFF PASS
 again and the whole design 150,244 standard cells (``runs/rel11.rst``).
+``t5`` to ``t9`` are the trial builds of release 1.5 and ``rel12`` its whole
+run, which gave both levels SIGNOFF PASS, the whole design 164.75 mW and
+149,640 standard cells (``runs/rel12.rst``).
 The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst``, ``runs/rel5.rst`` and ``runs/rel7.rst``.
 
