@@ -10,6 +10,8 @@ the same build, each with its own output folder.
 Both final DEFs equal those of the recorded trial ``t9`` byte for byte
 (SHA-256 ``31707ad370d2`` for the partition, ``4d93282c7f6c`` for the top),
 so the figures that ``t9`` recorded in ``runs/signoff.csv`` held.
+CI passed 12 of 12 steps from a clean clone with an empty ``HOME``, in 792 s
+on ``8baf6cb`` and in 724 s on ``478cb7b``, which adds documents only.
 
 .. code-block:: text
 
