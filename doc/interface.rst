@@ -6,6 +6,13 @@ partition ``beam_partition``. The function behind them is given in the design
 plan. All ports are synchronous to the rising edge of ``clk`` except
 ``rst_n``.
 
+This page describes release 1.6, which adds the lobe mute of ``CONTROL`` and
+reads version 2 in ``ID``. Release 1.6 is made as an ECO on the routed top of
+release 1.5, with the same ports, pins, partitions, SRAMs, buses and budgets
+(see the ECO record). Release 1.5 has no mute: on it, ``CONTROL`` bits [7:4]
+read zero and ignore writes, and ``ID`` reads version 1. Firmware tells the two
+apart by the version field of ``ID``.
+
 Top ports
 ---------
 
@@ -125,6 +132,29 @@ The FIFO holds 8 words. A lobe set enters only with 4 free entries and a peak
 pair only with 2, else the whole group is dropped and counted in
 ``DROP_COUNT``. The receiver therefore always sees whole groups.
 
+Lobe mute
+~~~~~~~~~
+
+A lobe whose bit is set in the mute mask of ``CONTROL`` ([7:4], bit 4 + l for
+lobe l) leaves the output as zero. Its word keeps its tag and its place in the
+set, so the receiver still sees whole sets of four words in the usual order,
+with the same handshake, peak pairs and drop counts as without the mute. The
+mute changes only the output: the canceller goes on filtering and adapting a
+muted lobe, so a lobe that is unmuted shows its current output at once.
+
+The mask is applied as a set enters the FIFO. A set enters in one cycle, all
+four words together, and when the FIFO was empty ``lobe_valid`` rises in the
+next cycle with the set's first word. Each set takes the mask that
+``CONTROL`` holds in its entry cycle. A write to ``CONTROL`` is accepted in the
+cycle before its ``reg_ack`` and changes the mask at the end of that cycle, so
+the new mask applies to every set that enters in the cycle of ``reg_ack`` or
+later. Sets already in the FIFO leave as they entered. A set that is dropped
+for want of room is counted as before, whatever the mask.
+
+A write to ``CONTROL`` sets ``run`` and the mask together, so write both
+fields each time. Bits [3:1] and [31:8] read zero and ignore writes. Reset
+clears the mask, so every lobe is heard after a reset.
+
 Register port
 -------------
 
@@ -156,13 +186,14 @@ Addresses are word addresses. Unlisted addresses read zero and ignore writes.
    * - 0x0000
      - ``ID``
      - R
-     - 0x524201nn
-     - [7:0] LANES, [15:8] version 1, [31:16] 0x5242
+     - 0x524202nn
+     - [7:0] LANES, [15:8] version 2, [31:16] 0x5242
    * - 0x0001
      - ``CONTROL``
      - RW
      - 0
-     - [0] run: the canceller adapts
+     - [0] run: the canceller adapts, [7:4] lobe mute mask: bit 4 + l
+       mutes lobe l
    * - 0x0002
      - ``STATUS``
      - R, W1C
@@ -310,6 +341,17 @@ Where requests meet
    * - Power map read while a frame accumulates
      - Returns the last completed frame. The read waits for a free SRAM
        cycle, at most a few cycles.
+   * - ``CONTROL`` write that changes the mute mask while sets wait in the
+       FIFO
+     - Sets already in the FIFO leave as they entered, also while
+       ``lobe_ready`` is low. The new mask applies from the first set that
+       enters in the cycle of the write's ``reg_ack`` or later.
+   * - ``CONTROL`` write accepted in the cycle in which a set enters the FIFO
+     - The set takes the old mask. A set that enters one cycle later, in the
+       cycle of ``reg_ack``, takes the new one.
+   * - Reset while lobes are muted
+     - Reset clears the mask. Sets of the first sample after the reset are
+       sent unmuted.
 
 Reset
 -----
