@@ -7,15 +7,22 @@ SHELL := /bin/bash
 
 LEVEL ?= beam_partition
 BUILD_ROOT ?= build
-RTL_SOURCE ?=
 PYTHON ?= python3
+
+# A functional ECO (ECO=1) changes the level's final layout by the patches in eco/, in a folder of its own, and
+# takes its sources from the patched copy there
+ECO ?=
+RUN_LEVEL := $(LEVEL)$(if $(ECO),_eco)
+BASE_OUT := $(BUILD_ROOT)/$(LEVEL)
+ECO_SOURCE := $(BUILD_ROOT)/$(RUN_LEVEL)/src
+RTL_SOURCE ?= $(if $(ECO),$(ECO_SOURCE)/design.json)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 include flow/kit.mk
 
 export TOP := $(LEVEL)
-export OUT := $(BUILD_ROOT)/$(LEVEL)
+export OUT := $(BUILD_ROOT)/$(RUN_LEVEL)
 export REPORTS := $(OUT)/reports
 export FLOW_DIR := flow
 export LEVEL_DIR := flow/$(LEVEL)
@@ -163,6 +170,7 @@ $(ROUTE).odb: $(STAMPS)/route.sha
 	$(call run_stage,route,STAGE_IN=$(CTS).odb STAGE_OUT=$(ROUTE) $(PNR) flow/common/route.tcl)
 
 # Timing ECO on the routed design, which gives the final layout
+ifeq ($(ECO),)
 $(STAMPS)/eco.sha: FORCE | $(ROUTE).odb
 	@$(PYTHON) scripts/stamp.py $@ --files $(ROUTE).def $(SDC_FILES) flow/common/eco.tcl flow/common/clock_report.tcl $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(ANTENNA_CELL)
@@ -170,6 +178,9 @@ $(STAMPS)/eco.sha: FORCE | $(ROUTE).odb
 $(FINAL).odb: $(STAMPS)/eco.sha
 	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v
 	$(call run_stage,eco,STAGE_IN=$(ROUTE).odb STAGE_OUT=$(FINAL) $(PNR) flow/common/eco.tcl)
+else
+include flow/eco.mk
+endif
 
 # GDS of the final layout, with the kit's cell and SRAM layouts
 $(FINAL).gds: $(FINAL).odb scripts/gds_merge.py flow/kit.mk
@@ -193,12 +204,12 @@ check-final: $(FINAL).odb
 	$(call run_stage,check_final,$(PYTHON) $(FLOORPLAN_CHECK) --def $(FINAL).def --stage final)
 
 # Whole sign-off run of one level's final layout, which passes only on SIGNOFF PASS
-SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
+SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(RUN_LEVEL)
 level-signoff: $(FINAL).gds hold-buffers check-final
-	@test -f signoff/$(LEVEL).toml || { echo "level-signoff: signoff/$(LEVEL).toml is missing"; exit 1; }
-	$(call run_stage,signoff,signoff run signoff/$(LEVEL).toml -D build=$(OUT) $(if $(PARTITION_VIEWS),-D partition=$(PARTITION_VIEWS)) \
-	  -j $(THREADS) --out $(SIGNOFF_RUN))
-	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "level-signoff: $(LEVEL) is not signed off: $$(grep '^SIGNOFF' $(LOGS)/signoff.log)"; exit 1; }
+	@test -f signoff/$(RUN_LEVEL).toml || { echo "level-signoff: signoff/$(RUN_LEVEL).toml is missing"; exit 1; }
+	$(call run_stage,signoff,signoff run signoff/$(RUN_LEVEL).toml -D build=$(OUT) $(if $(PARTITION_VIEWS),-D partition=$(PARTITION_VIEWS)) \
+	  $(if $(ECO),-D start=$(BASE_OUT)) -j $(THREADS) --out $(SIGNOFF_RUN))
+	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "level-signoff: $(RUN_LEVEL) is not signed off: $$(grep '^SIGNOFF' $(LOGS)/signoff.log)"; exit 1; }
 
 # Every level from a clean checkout to GDS, its sign-off run and the project's own checks, with a summary
 # Each level's make starts from the caller's environment, without this one's exports, since a level's
@@ -211,7 +222,7 @@ signoff:
 
 # Four-state simulation of reset from an unknown and from random start states, on the RTL
 reset-x:
-	$(call run_stage,reset_x,tests/reset_x/run.sh --build $(OUT)/reset_x)
+	$(call run_stage,reset_x,tests/reset_x/run.sh $(if $(ECO),--rtl $(ECO_SOURCE)/rtl) --build $(OUT)/reset_x)
 
 # Top testbench runs that look inside the design: activity against the plan, and the drop counters preset
 inside-checks:

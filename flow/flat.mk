@@ -1,7 +1,7 @@
 # Flat timing across the top and its partitions
 
 # Each level's netlist and extracted wires come from its own sign-off run, with one SPEF for each corner
-SIGNOFF_TOP ?= $(BUILD_ROOT)/signoff/rossano_bf
+SIGNOFF_TOP ?= $(BUILD_ROOT)/signoff/$(RUN_LEVEL)
 SIGNOFF_PARTITION ?= $(BUILD_ROOT)/signoff/beam_partition
 FLAT := $(OUT)/flat
 FLAT_CORNERS := slow typ fast

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift capture
 # Sign-off extraction of the final layout, one SPEF a corner
 # Timing views, clock arrivals and checks are all made on the extraction that sign-off times each
 # corner with (maximum RC at the slow corner, minimum at the fast one), not on the flow's nominal SPEF.
-SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
+SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(RUN_LEVEL)
 HANDOFF_EXTRACTION_slow := slow_1p08V_125C
 HANDOFF_EXTRACTION_typ := typ_1p20V_25C
 HANDOFF_EXTRACTION_fast := fast_1p32V_m40C

@@ -1,6 +1,6 @@
 # Workload power by group and the clock tree census
 
-SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)
+SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(RUN_LEVEL)
 POWER_TABLE = $(SIGNOFF_RUN)/power/instances.tsv
 POWER_LEFS = $(STDCELL_LEF) $(MACRO_LEFS)
 
