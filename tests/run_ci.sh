@@ -43,6 +43,11 @@ step partition_bench signoff_step "$OUT/partition_bench.verdict" run signoff/bea
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_partition"
 step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top"
+# Release 1.6: the patched copy, its model and its benches' short runs, the mute runs among them
+step eco_source make eco-source LEVEL=rossano_bf ECO=1 BUILD_ROOT=$BUILD_ROOT
+step eco_model bash -c "cd $BUILD_ROOT/rossano_bf_eco/src && python3 -m pytest -q tests/test_model.py"
+step eco_bench signoff_step "$OUT/eco_bench.verdict" run signoff/rossano_bf_eco.toml \
+  --only design,bench,coverage -j "$THREADS" --out "$OUT/signoff_eco"
 step lanes bash tests/lanes_test.sh
 step inside_checks make inside-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 
