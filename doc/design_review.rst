@@ -199,3 +199,134 @@ The RTL stays as released, so each change is listed here and not made.
        that synthesis turns them into clock gates as in the partition.
      - Power by group and by register of trial ``t5``
        (``runs/rel12.rst``). The workload power target is met without it.
+
+Lobe mute review
+----------------
+
+Release 1.6's change specification (the interface specification, Lobe mute)
+and its ECO plan were reviewed before the patch was written, by a reader who
+had only the interface specification, the plan and the request. Each row is a
+case that failed on them as they stood, and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Uniform random patterns almost never present a register address, so the
+       read-back and version changes look unchanged, a rare decode matches
+       another, and a check with the same patterns cannot see it.
+     - High
+     - Patterns draw each bus whole: fair bits, rare ones, rare zeros or a
+       number below 16. Nearly constant nets are never matched in a cone. A
+       one-gate cover must fit a second pattern set, and the patched netlist is
+       checked on a third. Sign-off proves the ECO's netlist against the
+       patched synthesis.
+     - The patch report (``reg_rdata`` bits 4 to 9 found changed), and the
+       equiv and rtl checks of ``rossano_bf_eco``.
+   * - M2
+     - Gates that the patch sweeps are removed start cells, which fail the
+       frozen placement check, and a sweep by "drives nothing" takes every
+       antenna diode.
+     - High
+     - The removed gates are listed by name under the frozen exceptions with
+       their reason. Only diodes on removed nets are removed. A frozen run on a
+       doctored start DEF showed that removed or moved fill is not counted and
+       a removed gate is.
+     - The frozen check of ``rossano_bf_eco``.
+   * - M3
+     - A cone copy back to known nets copies all 192 FIFO entry cones and
+       sweeps the old ones.
+     - High
+     - The patch first replaces the earliest database nets that the new
+       synthesis only modifies, here the 96 sample nets at the FIFO input,
+       at the loads that feed changed registers alone. A register whose change
+       a single net covers takes one gate ahead of its input. Whole cones are
+       copied only where neither works.
+     - The patch report and the goals of ``rossano_bf_eco``.
+   * - M4
+     - The goals were not derived, and a bound taken from the same copy moves
+       with its over-copying.
+     - Medium
+     - The goals are fixed figures derived from the patch's counts on the
+       patched synthesis (Lobe mute ECO, Goals).
+     - The goals check.
+   * - M5
+     - The plan named none of the specification's targets, and repair with no
+       margin could leave a path under +0.3 ns.
+     - Medium
+     - The ECO record holds the targets table, and ``make signoff`` runs flat
+       timing, hand-off, scan shift, reset and cell checks on the ECO'd top.
+     - ``make signoff``.
+   * - M6
+     - Four flops more on a full clock leaf break the fanout limit of 8, and
+       the frozen clock tree forbids a new clock buffer.
+     - Medium
+     - The patch fails when the chosen clock net would drive more than 8
+       sinks. The clock gate of ``run`` drives 4, so 8 with the mask. Reset and
+       scan enable come from a buffer of their own on a tree net with a pin to
+       spare, since the tree leaves drive 8 pins each.
+     - The electrical and clocks checks of ``rossano_bf_eco``.
+   * - M7
+     - Each mask bit drives 24 masking gates, and nothing repaired the new
+       nets.
+     - Medium
+     - The placed patch is repaired for slew, capacitance, fanout and setup
+       with every start cell held.
+     - The electrical check.
+   * - M8
+     - Repair that resizes a start cell moves it.
+     - Medium
+     - Start cells are held against repair and locked in legalization.
+     - The ``cells_moved`` goal and the frozen check.
+   * - M9
+     - The chains' expected lengths were not updated.
+     - Medium
+     - The scan shift test traces each chain's length from the netlist that
+       it simulates, so it takes the stitched netlist's lengths.
+     - Top scan shift on the ECO'd netlist.
+   * - M10
+     - The plan had no rule for a register whose clock enable differs.
+     - Medium
+     - The patch fails on a changed register whose enable differs. The mask
+       registers join the gate of ``run``, which opens on every register
+       write, with a hold multiplexer on the enable of the new synthesis.
+     - The patch's own check, equiv.
+   * - M11
+     - A set's entry cycle is seen at the ports only when the FIFO was empty,
+       and no latency to it is given.
+     - Medium
+     - The interface specification says so, and the testbench aims the
+       meeting writes at sets that enter an empty FIFO, from the entry seen
+       one sample period before.
+     - Bench run ``mute_entry``.
+   * - M12
+     - The row "Reset while lobes are muted" contradicted the main rule.
+     - Low
+     - The row now says that sets entering before the first ``CONTROL``
+       write after the reset are sent unmuted.
+     - Bench run ``mute_reset``.
+   * - M13
+     - No mute run was named, and the main bench holds its limit of 12 runs.
+     - Medium
+     - Four runs (``mute_each``, ``mute_entry``, ``mute_queue``,
+       ``mute_reset``) stand as an extra bench of the ECO's sign-off
+       configuration. They count for coverage and mutants, not at a release.
+     - The coverage and mutants checks of ``rossano_bf_eco``.
+   * - M14
+     - Matching by signature can take a port's own net or skip a hold buffer.
+     - Low
+     - Among equal nets, register and gate outputs come first, buffers next
+       and a port's own net only after them.
+     - The hold and electrical checks.
+   * - M15
+     - The incremental route's layers were not named.
+     - Low
+     - The ECO routes on the release's signal layers, Metal2 to TopMetal1,
+       and the frozen check keeps TopMetal2, which carries only supply.
+     - The frozen check.

@@ -149,7 +149,9 @@ next cycle with the set's first word. Each set takes the mask that
 cycle before its ``reg_ack`` and changes the mask at the end of that cycle, so
 the new mask applies to every set that enters in the cycle of ``reg_ack`` or
 later. Sets already in the FIFO leave as they entered. A set that is dropped
-for want of room is counted as before, whatever the mask.
+for want of room is counted as before, whatever the mask. The entry cycle can
+be seen at the ports only for a set that enters an empty FIFO, so aim a write
+that must meet an entry at such a set.
 
 A write to ``CONTROL`` sets ``run`` and the mask together, so write both
 fields each time. Bits [3:1] and [31:8] read zero and ignore writes. Reset
@@ -350,8 +352,8 @@ Where requests meet
      - The set takes the old mask. A set that enters one cycle later, in the
        cycle of ``reg_ack``, takes the new one.
    * - Reset while lobes are muted
-     - Reset clears the mask. Sets of the first sample after the reset are
-       sent unmuted.
+     - Reset clears the mask. Sets that enter before the first ``CONTROL``
+       write after the reset is acknowledged are sent unmuted.
 
 Reset
 -----
