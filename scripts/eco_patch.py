@@ -1059,7 +1059,11 @@ def main():
                 touched.add(net)
     touched -= removed_nets
 
-    # Write the edits in the order that the layout script applies them
+    # Write the edits in the order that the layout script applies them. A new name keeps its brackets escaped,
+    # as the database holds the names that synthesis escaped, so that netlist and parasitics name it alike.
+    def named(name):
+        return name.replace("[", "\\[").replace("]", "\\]") if name in added_cells or name in added_nets else name
+
     with open(args.edits, "w") as out:
         for owner, pin in disconnects:
             out.write(f"disconnect\t{owner}\t{pin}\n")
@@ -1068,17 +1072,17 @@ def main():
         for net in sorted(removed_nets):
             out.write(f"remove_net\t{net}\n")
         for net in sorted(added_nets):
-            out.write(f"add_net\t{net}\n")
+            out.write(f"add_net\t{named(net)}\n")
         for cell, master in sorted(added_cells.items()):
             x, y = places[cell]
-            out.write(f"add_cell\t{cell}\t{master}\t{x:.3f}\t{y:.3f}\n")
+            out.write(f"add_cell\t{named(cell)}\t{master}\t{x:.3f}\t{y:.3f}\n")
         for cell in sorted(connected):
             for pin, net in sorted(connected[cell].items()):
                 if cell in old.cells and old.cells[cell][1].get(pin) == net and (cell, pin) not in disconnects:
                     continue
-                out.write(f"connect\t{cell}\t{pin}\t{net}\n")
+                out.write(f"connect\t{named(cell)}\t{pin}\t{named(net)}\n")
         for net in sorted(touched):
-            out.write(f"reroute\t{net}\n")
+            out.write(f"reroute\t{named(net)}\n")
 
     masters = collections.Counter(added_cells.values())
     note(f"cells added {len(added_cells)} ({copied_cells} copied from the cones, {len(added_registers)} registers): "
