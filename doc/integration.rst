@@ -390,6 +390,16 @@ their scan inputs, so ``scan_in`` has 2.17 ns (30% of 7.2338 ns) there. Drive
 Hand-off views
 --------------
 
+Release 1.6 hands over the ECO'd top. ``make handoff LEVEL=rossano_bf ECO=1``
+writes its views to ``build/rossano_bf_eco/handoff/``, with the same files,
+names and manifest as release 1.5's. Its outline, pins, pin order, partitions,
+SRAMs, clock tree (but for four registers on an existing clock gate) and
+TopMetal2 are those of release 1.5, as the sign-off command's frozen check
+shows, so a floorplan and a supply plan made for release 1.5 stand. Its
+netlist, GDS, SPEF and timing views change with the patch and must be taken
+afresh. Release 1.5's views are still built by ``make handoff
+LEVEL=rossano_bf``. The lobe mute ECO record gives the patch and its figures.
+
 ``make handoff LEVEL=rossano_bf`` writes the views of the top's final layout to
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those
 of the partition to ``build/beam_partition/handoff/``. ``manifest.csv`` in each
