@@ -26,6 +26,14 @@ STAGES = [
     ("eco", "ECO", "final.def", "eco.log"),
 ]
 
+# The functional ECO on the top's final layout, in a level folder of its own
+FUNCTIONAL_ECO = ("functional_eco", "Functional ECO", "final.def", "eco.log")
+ECO_CAUSES = [("patch", "ECO patch")]
+
+# Edit list lines, in the order that the list keeps, with their field counts
+EDIT_FIELDS = {"disconnect": 2, "remove_cell": 1, "remove_net": 1, "add_net": 1, "add_cell": 4, "connect": 3,
+               "reroute": 1}
+
 CAUSES = [
     ("synthesis", "Synthesis netlist"),
     ("ports", "Port buffers"),
@@ -61,6 +69,8 @@ FLOW_LINES = {
     "fanout_tree": r"^fanout tree: \S+ built, \d+ levels, (\d+) buffers",
     "pin_buffers": r"^place: (\d+) partition inputs buffered beside their pins",
     "design_area": r"^Design area (\d+) um\^2",
+    "eco_repair": r"^eco: repair of the new nets added (-?\d+) cells",
+    "eco_timing": r"^eco: timing repair added (-?\d+) cells",
 }
 LINES = {key: re.compile(pattern) for key, pattern in {**TOOL_LINES, **FLOW_LINES}.items()}
 
@@ -150,8 +160,10 @@ def read_lef(paths):
     return masters
 
 
-def read_components(path):
-    """Instance names and masters of a DEF's COMPONENTS section, names without escapes."""
+def read_components(path, places=None):
+    """Instance names and masters of a DEF's COMPONENTS section, names without escapes.
+
+    Where places is given, it gets each instance's status, origin and orientation."""
     cells = {}
     with open(path) as stream:
         for line in stream:
@@ -169,6 +181,9 @@ def read_components(path):
             fields = line.split()
             if len(fields) >= 3 and fields[0] == "-":
                 cells[fields[1].replace("\\", "")] = fields[2]
+                if places is not None:
+                    placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                    places[fields[1].replace("\\", "")] = placed.groups() if placed else None
     raise ValueError(f"{path}: the COMPONENTS section has no end")
 
 
@@ -258,6 +273,7 @@ class StageResult:
     crosstalk_floor: int = 0
     hold_padding: list = dataclasses.field(default_factory=list)
     setup_unasked: int = 0
+    moved: int = 0
     inventory: collections.Counter = dataclasses.field(default_factory=collections.Counter)
     design_origins: collections.Counter = dataclasses.field(default_factory=collections.Counter)
 
@@ -334,6 +350,20 @@ def hold_padding(log):
                 inserted = int(LINES["hold_inserted"].search(line).group(1))
                 records.append((inserted, found, margin_only, clean or (found is not None and margin_only == found)))
     return records
+
+
+def router_diodes(log):
+    """Diodes of the router's antenna repair, from its two lines."""
+    return log.total("router_diodes") + log.total("router_diodes_late")
+
+
+def check_written(result, log, def_path):
+    """Check that the log wrote this DEF."""
+    written = [match.group(2) for line in log.lines
+               if (match := LINES["written"].search(line)) and pathlib.Path(match.group(1)).name == def_path.name]
+    digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
+    result.check(written[-1:] == [digest], f"{def_path.name}: SHA-256 {digest[:12]}, "
+                 f"{'the log wrote ' + written[-1][:12] if written else 'the log names no such file'}")
 
 
 def analyse_stage(key, label, before, after, log, masters, options, causes, before_path):
@@ -476,8 +506,7 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
         if by_step[step] or (count and log.has(count)):
             compare(f"clock tree cells {pattern.pattern}", by_step[step], log.total(count) if count else None)
     if by_step["router"] or log.has("router_diodes") or log.has("router_diodes_late"):
-        compare("router antenna diodes", by_step["router"],
-                log.total("router_diodes") + log.total("router_diodes_late"))
+        compare("router antenna diodes", by_step["router"], router_diodes(log))
     if by_step["partition_diodes"] or log.has("partition_diodes"):
         compare("diodes at the partitions' pins", by_step["partition_diodes"], log.total("partition_diodes"))
     if by_step["lockups"]:
@@ -571,8 +600,228 @@ def analyse_stage(key, label, before, after, log, masters, options, causes, befo
     return result
 
 
+def read_edits(path):
+    """Cells that the patch's edit list adds, with their masters, and the cells that it removes."""
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    order = list(EDIT_FIELDS)
+    added, removed = {}, set()
+    last = 0
+    for index, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        verb = fields[0]
+        if verb not in EDIT_FIELDS or len(fields) != EDIT_FIELDS[verb] + 1 or not all(fields[1:]):
+            raise ValueError(f"{path}:{index}: unparsed line: {line.strip()}")
+        if order.index(verb) < last:
+            raise ValueError(f"{path}:{index}: {verb} after {order[last]}, out of the list's order")
+        last = order.index(verb)
+        name = fields[1].replace("\\", "")
+        if verb == "add_cell":
+            try:
+                float(fields[3]), float(fields[4])
+            except ValueError:
+                raise ValueError(f"{path}:{index}: unparsed place: {line.strip()}") from None
+            if name in added:
+                raise ValueError(f"{path}:{index}: {name} is added twice")
+            added[name] = fields[2]
+        elif verb == "remove_cell":
+            if name in removed:
+                raise ValueError(f"{path}:{index}: {name} is removed twice")
+            removed.add(name)
+    return added, removed
+
+
+def place_text(place):
+    return "no place" if place is None else f"({place[1]} {place[2]}) {place[3]}"
+
+
+def analyse_eco(key, label, before, after, log, masters, options, causes, before_path, def_path, synthesis):
+    """The functional ECO against the top's final layout: each cell that it adds, removes, moves or resizes."""
+    result = StageResult(key, label)
+    for name, master in after.items():
+        if master not in masters:
+            raise ValueError(f"{key}: no LEF view of {master} ({name})")
+    folder = def_path.parent
+    patch_added, patch_removed = read_edits(folder / "eco" / "edits.tsv")
+    for name, master in patch_added.items():
+        if master not in masters:
+            raise ValueError(f"{folder / 'eco' / 'edits.tsv'}: no LEF view of {master} ({name})")
+    before_places, places = {}, {}
+    read_components(before_path, before_places)
+    read_components(def_path, places)
+
+    # Split the cells into those that the ECO keeps, adds and removes
+    # A cell that the patch removes and adds again under its name counts as removed and added.
+    replaced = patch_added.keys() & patch_removed
+    kept = [name for name in after if name in before and name not in replaced]
+    new = {name: master for name, master in after.items() if name not in before or name in replaced}
+    gone = {name: master for name, master in before.items() if name not in after or name in replaced}
+    result.cells_after = sum(1 for master in after.values() if not masters[master].block and not masters[master].spacer)
+    result.fill_after = sum(1 for master in after.values() if masters[master].spacer)
+    fill_logged = log.values("fill")
+    setup_removed = log.total("setup_removed")
+    setup_cones = log.total("setup_cones")
+
+    def repair_removal(view):
+        if view.buffer_like and setup_removed:
+            return "buffer"
+        return "logic" if not view.spacer and setup_cones else None
+
+    # Check the patch's own cells
+    # Repair after placement may take a patch cell out again or resize it, and the log counts both.
+    missing = [name for name in patch_added if name not in after]
+    taken_out = [name for name in missing if repair_removal(masters[patch_added[name]])]
+    lost = [name for name in missing if name not in taken_out]
+    clashes = [name for name in patch_added if name in before and name not in patch_removed]
+    problems = ([f"{len(lost)} missing from the DEF, first {lost[0]}"] if lost else []) + (
+        [f"{len(clashes)} already in the base layout, first {clashes[0]}"] if clashes else [])
+    result.check(not problems, f"ECO patch: {len(patch_added)} add_cell lines, {len(patch_added) - len(missing)} "
+                 "of their cells in the DEF" + (
+                     f", {len(taken_out)} taken out again by timing repair, first {taken_out[0]} "
+                     f"({patch_added[taken_out[0]]})" if taken_out else "") + "".join(f", {text}" for text in problems))
+    absent = [name for name in patch_removed if name not in before]
+    stayed = [name for name in patch_removed if name in after and name not in patch_added]
+    problems = ([f"{len(absent)} not in the base layout, first {absent[0]}"] if absent else []) + (
+        [f"{len(stayed)} still in the DEF, first {stayed[0]}"] if stayed else [])
+    result.check(not problems, f"ECO patch: {len(patch_removed)} remove_cell lines, "
+                 + (", ".join(problems) if problems else "each cell gone from the DEF"))
+
+    # Give each new cell its cause
+    # Beyond the patch, only the router's antenna repair and the timing repair add cells.
+    by_step = collections.Counter()
+    unassigned = []
+    for name, master in new.items():
+        view = masters[master]
+        counted = COUNTED.match(name)
+        cause = step = None
+        if name in patch_added:
+            cause = step = "patch"
+        elif view.spacer:
+            cause = step = "decap" if "decap" in master.lower() else "fill"
+        elif view.kind == "CORE ANTENNACELL":
+            if next((count for pattern, count in DIODE_NAMES if pattern.match(name)), None) == "router":
+                cause, step = "diodes", "router"
+        elif counted and counted.group(1) not in ("input", "output"):
+            kind = counted.group(1)
+            cause = "hold" if kind == "hold" else "design" if kind in DESIGN_KINDS else "setup"
+            step = "repair"
+        if cause is None:
+            unassigned.append(f"{name} ({master})")
+            continue
+        causes[name] = (cause, key)
+        result.added[cause] += 1
+        by_step[step] += 1
+    result.check(not unassigned, f"{len(new)} cells added" + (
+        f", {len(unassigned)} with no cause, first {unassigned[0]}" if unassigned else ", each with a cause"))
+
+    # Give each removed cell the patch or the step that removed it
+    unexplained = []
+    removed_buffers = sum(1 for name in taken_out if repair_removal(masters[patch_added[name]]) == "buffer")
+    result.removed["setup"] += len(taken_out)
+    for name, master in gone.items():
+        view = masters.get(master)
+        cause = None
+        if name in patch_removed:
+            cause = "patch"
+        elif view is not None and view.spacer and fill_logged:
+            cause = "fill"
+        elif view is not None and repair_removal(view):
+            cause = "setup"
+            removed_buffers += repair_removal(view) == "buffer"
+        if cause is None:
+            unexplained.append(f"{name} ({master})")
+            continue
+        result.removed[cause] += 1
+    result.check(not unexplained, f"{len(gone)} cells removed" + (
+        f", {len(unexplained)} by neither the patch nor a step of the log, first {unexplained[0]}" if unexplained
+        else ", each by the patch or a step of the log"))
+    if removed_buffers:
+        result.check(removed_buffers <= setup_removed, f"timing repair removed {removed_buffers} buffers and "
+                     f"inverters, {setup_removed} buffers in the log")
+
+    # Compare the repairs with the log
+    # The flow's repair lines count cells net of those that the repair took out.
+    diodes = router_diodes(log)
+    if by_step["router"] or diodes:
+        result.check(by_step["router"] == diodes, f"router antenna diodes: {by_step['router']} in the DEF" + (
+            " and in the log" if by_step["router"] == diodes else f", {diodes} in the log"))
+    repair_lines = log.values("eco_repair") + log.values("eco_timing")
+    if by_step["repair"] or repair_lines or result.removed["setup"]:
+        net = by_step["repair"] - result.removed["setup"]
+        text = (f"repair cells: {by_step['repair']} in the DEF, {result.removed['setup']} taken out, {net} net, "
+                + (f"{sum(repair_lines)} in the log's repair lines" if repair_lines else "no repair line in the log"))
+        result.check(bool(repair_lines) and net == sum(repair_lines), text)
+
+    # Check fill, placed again whole or where cells went
+    fill_new = sum(1 for name, master in new.items() if masters[master].spacer) + sum(
+        1 for name in kept if masters[after[name]].spacer and (before[name] != after[name]
+                                                                 or before_places[name] != places[name]))
+    fill_gone = sum(1 for master in gone.values() if masters[master].spacer)
+    if fill_logged and fill_logged[-1] == result.fill_after:
+        result.check(True, f"fill and decap in the layout: {result.fill_after} in the DEF and in the log")
+    elif fill_logged:
+        result.check(fill_logged[-1] == fill_new, f"fill and decap placed again: {fill_new} new or moved in the DEF, "
+                     f"{fill_logged[-1]} in the log, {result.fill_after} in the layout")
+    elif fill_new or fill_gone:
+        result.check(False, f"fill: {fill_new} new or moved and {fill_gone} removed with no fill step in the log")
+
+    # Check that no kept cell moved
+    # Fill is placed again around new cells, so only fill may move.
+    moved = [name for name in kept if not masters[after[name]].spacer
+             and (before_places[name] or ())[1:] != (places[name] or ())[1:]]
+    result.moved = len(moved)
+    result.check(not moved, f"{len(moved)} of the {len(kept) - sum(1 for name in kept if masters[after[name]].spacer)} "
+                 "cells that the ECO keeps moved" + (
+                     f", first {moved[0]} from {place_text(before_places[moved[0]])} to {place_text(places[moved[0]])}"
+                     if moved else ""))
+
+    # Check resized cells, the patch's own among them
+    resized = [(name, before[name], after[name]) for name in kept
+               if before[name] != after[name] and not masters[after[name]].spacer]
+    resized += [(name, master, after[name]) for name, master in patch_added.items()
+                if name in after and after[name] != master]
+    result.resized = len(resized)
+    resizes = log.total("resized")
+    patch_resized = sum(1 for name, *_ in resized if name in patch_added)
+    first = (f" ({patch_resized} of them patch cells; first {resized[0][0]}, {resized[0][1]} to {resized[0][2]})"
+             if resized else "")
+    resized_buffers = sum(1 for name, old, master in resized if masters[master].buffer_like)
+    if len(resized) > resizes and log.ran("repair_timing") and len(resized) - resized_buffers <= resizes:
+        result.check(None, f"resized: {len(resized)} in the DEF{first}, {resizes} in the log; the "
+                     f"{len(resized) - resizes} more are within the {resized_buffers} buffers and inverters "
+                     f"resized, which setup repair resizes beyond its line's count")
+    elif resized:
+        result.check(len(resized) <= resizes,
+                     f"resized: {len(resized)} in the DEF{first}, {resizes} by the steps in the log")
+
+    # Check the cell area
+    areas = log.values("design_area")
+    if areas:
+        area = sum(masters[master].area for master in after.values() if not masters[master].spacer)
+        result.check(abs(area - areas[-1]) <= 1.0, f"area: {area:.0f} um2 in the DEF, {areas[-1]} um2 in the log")
+
+    # Note the patched synthesis
+    netlist_path = folder / "synth.v"
+    if not netlist_path.is_file():
+        raise ValueError(f"{netlist_path} is missing")
+    netlist = read_netlist(netlist_path)
+    for master in set(netlist.values()):
+        if master not in masters:
+            raise ValueError(f"{netlist_path}: no LEF view of {master}")
+    patched = sum(1 for master in netlist.values() if not masters[master].block)
+    result.check(None, f"patched synthesis: {patched} standard cells, {synthesis} in the top's own synthesis")
+
+    result.design_logged = log.total("design_buffers")
+    result.crosstalk_floor = crosstalk_floor(log, result)
+    result.hold_padding = hold_padding(log)
+    result.setup_unasked = result.added["setup"] if log.has("setup_none") else 0
+    return result
+
+
 # Stages whose layouts the distribution trees are traced in
-TREE_STAGES = ("place", "cts", "route", "eco")
+TREE_STAGES = ("place", "cts", "route", "eco", FUNCTIONAL_ECO[0])
 
 
 @dataclasses.dataclass
@@ -728,23 +977,27 @@ def analyse_level(build, level, masters, options):
     causes = {name: ("synthesis", "synth") for name, master in before.items() if not masters[master].block}
     say(f"{level}: {number(len(before))} instances in the synthesized netlist, {number(synthesis)} standard cells")
 
+    # Add the functional ECO after the top's own stages
+    steps = [(key, label, folder / def_name, folder / "logs" / log_name) for key, label, def_name, log_name in STAGES]
+    if options.eco and level != options.levels[0]:
+        key, label, def_name, log_name = FUNCTIONAL_ECO
+        steps.append((key, label, build / options.eco / def_name, build / options.eco / "logs" / log_name))
+
     stages = []
     trees = []
     before_path = netlist_path
-    for key, label, def_name, log_name in STAGES:
-        def_path = folder / def_name
+    for key, label, def_path, log_path in steps:
         if not def_path.is_file():
             raise ValueError(f"{def_path} is missing")
         after = read_components(def_path)
-        log = Log(folder / "logs" / log_name)
-        result = analyse_stage(key, label, before, after, log, masters, options, causes, before_path)
+        log = Log(log_path)
+        if key == FUNCTIONAL_ECO[0]:
+            result = analyse_eco(key, label, before, after, log, masters, options, causes, before_path, def_path,
+                                 synthesis)
+        else:
+            result = analyse_stage(key, label, before, after, log, masters, options, causes, before_path)
 
-        # Check that the log wrote this DEF
-        written = [match.group(2) for line in log.lines
-                   if (match := LINES["written"].search(line)) and pathlib.Path(match.group(1)).name == def_name]
-        digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
-        result.check(written[-1:] == [digest], f"{def_name}: SHA-256 {digest[:12]}, "
-                     f"{'the log wrote ' + written[-1][:12] if written else 'the log names no such file'}")
+        check_written(result, log, def_path)
 
         # Check the floorplan against the netlist
         if key == "floorplan":
@@ -754,8 +1007,9 @@ def analyse_level(build, level, masters, options):
             instances = log.values("instances")
             result.check(instances == [len(after)],
                          f"floorplan: {len(after)} instances in the DEF, {instances} in the log")
+        moved = f", {number(result.moved)} moved" if key == FUNCTIONAL_ECO[0] else ""
         say(f"{level} {key}: {number(sum(result.added.values()))} added, {number(sum(result.removed.values()))} "
-            f"removed, {number(result.resized)} resized, {number(result.cells_after)} standard cells and "
+            f"removed{moved}, {number(result.resized)} resized, {number(result.cells_after)} standard cells and "
             f"{number(result.fill_after)} fill")
         for passed, text in result.checks:
             say(f"  {'NOTE' if passed is None else 'PASS' if passed else 'FAIL'} {text}")
@@ -809,7 +1063,8 @@ def added_floor(stage):
 def cause_rows(result):
     """Cells of each cause after synthesis and after each stage that changes them."""
     rows = []
-    for cause, label in CAUSES:
+    eco = any(stage.key == FUNCTIONAL_ECO[0] for stage in result.stages)
+    for cause, label in CAUSES + (ECO_CAUSES if eco else []):
         cells = [number(result.synthesis if cause == "synthesis" else 0)]
         for stage in result.stages[3:]:
             crosstalk = crosstalk_floor_now(result, stage)
@@ -830,6 +1085,7 @@ REMOVERS = [
     ("ties", "Tie repair"),
     ("scan", "Scan stitching"),
     ("setup", "Timing repair (setup)"),
+    ("patch", "ECO patch"),
     ("fill", "Fill placed again"),
 ]
 
@@ -896,7 +1152,8 @@ def design_rows(results, partition):
         copies[partition] = sum(result.partition_copies for result in results if result.level != partition)
     rows = []
     for result in results:
-        rows.append([result.level, str(copies[result.level]), number(result.synthesis), number(result.final_cells),
+        name = result.level + (" after the functional ECO" if result.stages[-1].key == FUNCTIONAL_ECO[0] else "")
+        rows.append([name, str(copies[result.level]), number(result.synthesis), number(result.final_cells),
                      number(result.final_cells + result.final_fill + result.final_taps + result.final_decap),
                      number(crosstalk_floor_now(result, result.stages[-1]))])
     if whole:
@@ -928,8 +1185,10 @@ def tree_notes(result):
     return [" ".join(lines)]
 
 
-def write_table(path, results, partition, run, build):
+def write_table(path, results, partition, run, build, eco=None):
     source = f"{build}, runs {run}" if run else f"{build}"
+    if eco:
+        source += f", with the functional ECO in {build / eco}"
     lines = [f".. Generated by scripts/cell_causes.py from the stage DEFs and logs in {source}. "
              "Rerun the script to change it.", ""]
     for result in results:
@@ -937,6 +1196,10 @@ def write_table(path, results, partition, run, build):
         lines += [result.level, "-" * len(result.level), "",
                   "Standard cells after each stage, with the cells that it added, removed and resized:", ""]
         lines += list_table(["Stage", "Standard cells", "Added", "Removed", "Resized", "Fill"], stage_rows(result))
+        for stage in result.stages:
+            if stage.key == FUNCTIONAL_ECO[0]:
+                lines += ["", f"The functional ECO moved {number(stage.moved)} of the cells that it kept, fill apart, "
+                          "where the goal is none."]
         lines += ["", "Cells of each cause after synthesis and after each stage:", ""]
         lines += list_table(["Cause", "Synthesis"] + stages, cause_rows(result))
         lines += ["", "Cells removed, by the step that removed them:", ""]
@@ -965,6 +1228,8 @@ def run(options):
     """Every level's stages and checks, or None where a check fails or an input can't be read."""
     results = []
     try:
+        if options.eco and len(options.levels) < 2:
+            raise ValueError("--eco needs the top among the levels")
         masters = read_lef(options.lef)
         for level in options.levels:
             results.append(analyse_level(options.build, level, masters, options))
@@ -1017,12 +1282,71 @@ def shift_count(text, pattern, step, last=False):
     return text[:match.start(1)] + str(int(match.group(1)) + step) + text[match.end(1):]
 
 
+def move_component(text, keep, masters):
+    """Move the first kept standard cell of a DEF east by one site, 0.48 um at 1,000 units a micron."""
+    for match in re.finditer(r"^(\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( )(-?\d+)", text, re.M):
+        name, master = match.group(2).replace("\\", ""), match.group(3)
+        view = masters.get(master)
+        if name in keep and view is not None and view.kind == "CORE" and not view.spacer:
+            moved = int(match.group(4)) + 480
+            return text[:match.start(4)] + str(moved) + text[match.end(4):]
+    raise ValueError("no kept standard cell to move")
+
+
+# Inputs of the functional ECO that the check reads
+ECO_INPUTS = ["final.def", "synth.v", "logs/eco.log", "eco/edits.tsv"]
+
+
+def eco_selftest(options, work):
+    """Damaged copies of the functional ECO's final DEF must fail, with both levels as they stand."""
+    say(f"selftest: undamaged inputs with the functional ECO in {options.eco}")
+    if run(options) is None:
+        say("selftest FAIL: the undamaged inputs with the functional ECO fail already")
+        return [False, False]
+
+    masters = read_lef(options.lef)
+    base = read_components(options.build / options.levels[-1] / "final.def")
+    cases = [
+        ("eco_unassigned_cell", "final.def",
+         lambda text: damage_component(text, "    - spare_buffer sg13g2_buf_1 + PLACED ( 2400 3780 ) N ;"),
+         "with no cause"),
+        ("eco_moved_cell", "final.def", lambda text: move_component(text, base, masters),
+         "cells that the ECO keeps moved"),
+    ]
+    caught_cases = []
+    for name, target, damage, reason in cases:
+        copy = work / name
+        if copy.exists():
+            shutil.rmtree(copy)
+        copy.mkdir(parents=True)
+        for level in options.levels:
+            (copy / level).symlink_to((options.build / level).resolve())
+        source = options.build / options.eco
+        for relative in ECO_INPUTS:
+            if (source / relative).is_file():
+                (copy / options.eco / relative).parent.mkdir(parents=True, exist_ok=True)
+                (copy / options.eco / relative).symlink_to((source / relative).resolve())
+        (copy / options.eco / target).unlink()
+        (copy / options.eco / target).write_text(damage((source / target).read_text()))
+        say(f"selftest case {name}: {options.eco}/{target} damaged")
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            result = run(argparse.Namespace(**{**vars(options), "build": copy}))
+        failures = [line for line in output.getvalue().splitlines() if " FAIL " in line]
+        for line in failures:
+            say(f"  {line.removeprefix('cell causes: ').strip()}")
+        caught = result is None and any(reason in line for line in failures)
+        say(f"selftest {'PASS' if caught else 'FAIL'} {name}: {'caught' if caught else 'not caught'} ({reason})")
+        caught_cases.append(caught)
+    return caught_cases
+
+
 def selftest(options, work):
     """Each damaged copy of one level's inputs must fail, for the reason that the damage gives."""
     level = options.levels[0]
     source = options.build / level
     say(f"selftest: undamaged inputs of {level}")
-    clean = argparse.Namespace(**{**vars(options), "levels": [level]})
+    clean = argparse.Namespace(**{**vars(options), "levels": [level], "eco": None})
     if run(clean) is None:
         say("selftest FAIL: the undamaged inputs fail already")
         return False
@@ -1077,7 +1401,13 @@ def selftest(options, work):
         say(f"selftest {'PASS' if caught else 'FAIL'} {name}: {'caught' if caught else 'not caught'} ({reason})")
         passed &= caught
         caught_count += caught
-    say(f"selftest {'PASS' if passed else 'FAIL'}: {caught_count} of {len(cases)} damaged inputs caught")
+    total = len(cases)
+    if options.eco:
+        caught_cases = eco_selftest(options, work)
+        passed &= all(caught_cases)
+        caught_count += sum(caught_cases)
+        total += len(caught_cases)
+    say(f"selftest {'PASS' if passed else 'FAIL'}: {caught_count} of {total} damaged inputs caught")
     return passed
 
 
@@ -1100,6 +1430,7 @@ def main():
     parser.add_argument("--run", default="", help="the runs that made the layouts, for the table's title line")
     parser.add_argument("--table", type=pathlib.Path)
     parser.add_argument("--selftest", type=pathlib.Path)
+    parser.add_argument("--eco", help="the functional ECO's level folder under --build, an added stage of the top")
     options = parser.parse_args()
     if options.selftest:
         options.selftest.mkdir(parents=True, exist_ok=True)
@@ -1108,7 +1439,7 @@ def main():
     if results is None:
         sys.exit(1)
     if options.table:
-        write_table(options.table, results, options.levels[0], options.run, options.build)
+        write_table(options.table, results, options.levels[0], options.run, options.build, options.eco)
         say(f"table written to {options.table}")
 
 
