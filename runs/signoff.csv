@@ -26,3 +26,17 @@ rossano_bf,setup_slack_ns,0.604144
 rossano_bf,synth_cells,25445
 rossano_bf,timed_endpoints,45126
 rossano_bf,wire_length_um,2.40891e+06
+rossano_bf_eco,bench_sample_cycles,2880
+rossano_bf_eco,cell_area_um2,629974
+rossano_bf_eco,core_area_um2,9.95115e+06
+rossano_bf_eco,die_area_um2,9.99886e+06
+rossano_bf_eco,excepted_endpoints,13034
+rossano_bf_eco,exceptions,8
+rossano_bf_eco,hold_slack_ns,0.128175
+rossano_bf_eco,max_delays_ns,20
+rossano_bf_eco,period_ns,7.2338
+rossano_bf_eco,power_mw,164.762
+rossano_bf_eco,setup_slack_ns,0.569797
+rossano_bf_eco,synth_cells,25222
+rossano_bf_eco,timed_endpoints,45162
+rossano_bf_eco,wire_length_um,2.42509e+06
