@@ -6,7 +6,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_EDITS := $(OUT)/eco/edits.tsv
 ECO_CHAINS := $(shell seq $(SCAN_FIRST_CHAIN) $$(( $(SCAN_FIRST_CHAIN) + $(SCAN_CHAINS) - 1 )))
 
-.PHONY: eco-source frozen-start frozen-start-selftest
+.PHONY: eco-source frozen-start frozen-start-selftest picture-eco
 
 # Patched copy of the sources, written afresh each time; the stages hash its files, not their dates
 eco-source:
@@ -36,3 +36,8 @@ $(FINAL).odb: $(STAMPS)/eco.sha
 	  --selftest --edits $(ECO_EDITS) --report $(REPORTS)/eco_patch.txt)
 	$(call run_stage,eco,STAGE_IN=$(BASE_OUT)/final.odb STAGE_OUT=$(FINAL) ECO_EDITS=$(ECO_EDITS) \
 	  $(PNR) $(LEVEL_DIR)/eco_function.tcl)
+
+# Picture of the patch: the cells that it added, among the start's cells around them
+picture-eco: $(FINAL).odb
+	$(call run_stage,picture_eco,$(PYTHON) scripts/layout_picture.py eco --def $(FINAL).def --start $(BASE_OUT)/final.def \
+	  --lef $(STDCELL_LEF) $(MACRO_LEFS) --out $(IMAGES)/$(RUN_LEVEL)_patch.png --width 1000 --run "$(RUN_ID)")

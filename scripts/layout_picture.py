@@ -9,6 +9,7 @@ import pathlib
 import re
 import struct
 import sys
+import types
 import zlib
 
 import klayout.db as kdb
@@ -220,9 +221,46 @@ def congestion(args):
     render(layout, top, colours, legend, args.out, args.width, outline_only={sram})
 
 
+def eco(args):
+    """Start cells in grey and the cells that an ECO added in colour, around the added cells"""
+    design = def_reader.read(args.def_file)
+    start = def_reader.read(args.start)
+    sizes = def_reader.lef_sizes(args.lef)
+    fill = re.compile(r"sg13g2_fill_\d+$")
+    added = [name for name, component in design.components.items()
+             if name not in start.components and not fill.match(component.master)]
+    if not added:
+        sys.exit("layout_picture: the ECO added no cell")
+    patch = [name for name in added if name.startswith("eco_") or "lobe_mute" in name]
+    boxes = [footprint(design.components[name], sizes[design.components[name].master]) for name in patch or added]
+    window = (min(box[0] for box in boxes) - 30, min(box[1] for box in boxes) - 30,
+              max(box[2] for box in boxes) + 30, max(box[3] for box in boxes) + 30)
+    frame = types.SimpleNamespace(die=window)
+    layout, top = new_layout(frame)
+    groups = [("start cells", "#c0c0c0"), ("cells of the patch", "#d00000"), ("repair cells", "#ff9000")]
+    counts = collections.Counter()
+    for name, component in design.components.items():
+        size = sizes.get(component.master)
+        if size is None:
+            sys.exit(f"layout_picture: no LEF size for {component.master}")
+        box = footprint(component, size)
+        if fill.match(component.master) or box[2] < window[0] or box[0] > window[2] or box[3] < window[1] \
+                or box[1] > window[3]:
+            continue
+        group = 1 if name in start.components else 2 if name in patch else 3
+        counts[group] += 1
+        clipped = (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+        top.shapes(layout.layer(group, 0)).insert(kdb.DBox(*clipped))
+    for number, (name, _) in enumerate(groups, start=1):
+        print(f"layout_picture: {counts[number]:6d} {name} in the window")
+    colours = {0: "#ffffff"} | {number: colour for number, (_, colour) in enumerate(groups, start=1)}
+    legend = add_legend(layout, top, frame, [(number, name) for number, (name, _) in enumerate(groups, start=1)])
+    render(layout, top, colours, legend, args.out, args.width)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["placement", "congestion"])
+    parser.add_argument("kind", choices=["placement", "congestion", "eco"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -230,6 +268,7 @@ def main():
     parser.add_argument("--gcells", help="the router's gcell table")
     parser.add_argument("--table", type=pathlib.Path)
     parser.add_argument("--tile-gcells", type=int, default=8)
+    parser.add_argument("--start", help="the ECO's start DEF")
     parser.add_argument("--run", default="", help="the run that made the layout, for the picture's comment")
     args = parser.parse_args()
     args.out.parent.mkdir(parents=True, exist_ok=True)
@@ -237,6 +276,10 @@ def main():
     NOTE["source"] = args.def_file + (f" of run {args.run}" if args.run else "")
     if args.kind == "placement":
         placement(args)
+    elif args.kind == "eco":
+        if not args.start:
+            sys.exit("layout_picture: eco needs --start")
+        eco(args)
     else:
         if not args.gcells or not args.table:
             sys.exit("layout_picture: congestion needs --gcells and --table")
