@@ -135,8 +135,8 @@ Each step prints what it did.
 Results
 ~~~~~~~
 
-Run ``eco-trial`` of commit 1a9d9c8 on release 1.5's build (the run record of
-release 1.6 gives the release run's figures).
+From run ``rel13``, whose ECO'd DEF equals that of the recorded trial
+``eco-trial`` (the run record of release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +163,15 @@ release 1.6 gives the release run's figures).
    * - Flow timing, start to final
      - setup +0.003 to +0.087 ns, hold +0.093 to +0.077 ns on the flow's
        constraints (scan enable free)
+   * - Sign-off of the ECO'd top
+     - SIGNOFF PASS: setup +0.570 ns (release 1.5: +0.604), hold +0.128 ns
+       (+0.127), 164.76 mW (164.75); frozen: 197 cells added, 0 removed,
+       0 resized, 0 moved, 446 nets routed again
+   * - Flat timing
+     - setup +0.518 ns, hold +0.072 ns (release 1.5: +0.090), insertion
+       4.090 ns, skew 0.492 ns
+   * - Whole design
+     - 149,837 placed cells (release 1.5: 149,640)
 
 Sign-off configuration
 ----------------------

@@ -403,6 +403,9 @@ SRAM bit of the simulation starts at a random value.
    * - PDM strobe in the first cycle after reset
      - ``test=reset_mid,strobe_after_reset``, after each of its three resets
        (the strobe must be ignored)
+   * - Reset while lobes are muted, with a ``CONTROL`` read in the first
+       cycle after it
+     - ``test=mute_reset`` (release 1.6, a run of the ECO's extra bench)
    * - ``lobe_ready`` high in the first cycle after reset
      - Every run except ``test=strobe_min`` and ``test=resteer``, which
        drive ``lobe_ready`` at random
@@ -420,7 +423,7 @@ SRAM bit of the simulation starts at a random value.
        clocks
 
 Every run in the table but the four-state reset run is a run of the sign-off
-testbench. No run drives a
+testbench, ``test=mute_reset`` of its extra bench. No run drives a
 strobe in the first cycle after a reset in test mode, because the design
 counts it there and the cases of the reference model have no strobe so close
 to a reset. From a random start, outputs are judged from the second edge of

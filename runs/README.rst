@@ -385,6 +385,26 @@ DRC the detailed router's count.
      - 0
      - 627,772
      - 34,916
+   * - ``eco-trial``
+     - GDS, ECO'd top PASS; the lobe mute as a functional ECO on the top of
+       ``rel12``, recorded
+     - +0.570
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 629,974
+     - 35,113
+   * - ``rel13``
+     - GDS, partition PASS, ECO'd top PASS; whole run of ``dc0d80c``, release
+       1.5 rebuilt and the lobe mute ECO on its top
+     - +0.570
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 629,974
+     - 35,113
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -412,7 +432,11 @@ the whole run of the area job ``area-t4``, gave both levels SIGNOFF PASS
 again and the whole design 150,244 standard cells (``runs/rel11.rst``).
 ``t5`` to ``t9`` are the trial builds of release 1.5 and ``rel12`` its whole
 run, which gave both levels SIGNOFF PASS, the whole design 164.75 mW and
-149,640 standard cells (``runs/rel12.rst``).
+149,640 standard cells (``runs/rel12.rst``). ``eco-trial`` ran the lobe mute
+ECO on the build of release 1.5 and recorded the ECO'd top's sign-off, and
+``rel13``, the whole run with the ECO, gave release 1.6 its figures with the
+same ECO'd layout: the partition and the ECO'd top SIGNOFF PASS, the whole
+design 164.76 mW and 149,837 standard cells (``runs/rel13.rst``).
 The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst``, ``runs/rel5.rst`` and ``runs/rel7.rst``.
 
