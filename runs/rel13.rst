@@ -214,8 +214,11 @@ Not checked, and weaknesses
 * The patch script's own check is simulation on a third pattern set; the
   proof is sign-off's equiv and rtl checks. rtl rests 104 of its 17,978
   points on random runs, as for release 1.5.
-* The flat hold margin fell from +0.090 to +0.072 ns, on a register port
-  input to a clock gate's enable at the fast corner. It is met, and was not
-  traced to a single change of the patch.
+* The flat hold margin fell from +0.090 to +0.072 ns, at the fast corner, on
+  ``reg_req`` to the enable of ``clockgate$_4``. The path runs through an
+  inverter pair (``rebuffer11303``, ``rebuffer11304``) that the ECO's setup
+  repair of the new nets put on the request's net, which drives the patch's
+  read-back covers too. It is met, with the hold uncertainty of 50 ps inside
+  the figure.
 * The activity and drop counter checks ran on release 1.5's RTL, which the
   patch does not change there.
