@@ -111,3 +111,130 @@
      .frame_length(frame_length),
      .freeze_length(freeze_length),
      .step_size(step_size),
+--- a/rtl/steering_control.sv
++++ b/rtl/steering_control.sv
+@@ -36,6 +36,8 @@
+   localparam int READY_CYCLES = CLEAR_CYCLES + 16;
+   localparam int BUSY_CYCLES = SCAN_CYCLES + 32;
+   localparam int QUEUE_DEPTH = 8;
++  // A table beat has left the partition's pipeline, read answer included, this many beats later
++  localparam int ACCESS_BEATS = 4;
+ 
+   typedef struct packed {
+     logic        steer;
+@@ -52,9 +54,14 @@
+   logic [5:0]  strobe_count;
+   logic [8:0]  ready_count;
+   logic [11:0] since_start;
++  logic [11:0] since_broadcast;
+   logic        sample_strobe;
+   logic        accept;
+   logic        scan_busy;
++  logic        start_held;
++  logic        start_go;
++  logic        access_busy;
++  logic [1:0]  write_age;
+ 
+   entry_t      queue [QUEUE_DEPTH];
+   logic [2:0]  head;
+@@ -109,7 +116,6 @@
+   // Accept sample starts
+   assign sample_strobe = strobe_held && (strobe_count == 6'd63);
+   assign accept = sample_strobe && ready && (since_start >= 12'(PERIOD_MIN_CYCLES));
+-  assign scan_busy = since_start < 12'(BUSY_CYCLES);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -121,6 +127,43 @@
+     end
+   end
+ 
++  // Hold an accepted start while a table access is still on its way, so that
++  // the access never meets the scan in a partition. The queue may send up to
++  // the cycle before a sample strobe, because the strobes can stop anywhere.
++  assign access_busy = read_outstanding || (write_age != 2'd0);
++  assign start_go = (accept || start_held) && !access_busy;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      start_held <= 1'b0;
++    end else begin
++      start_held <= (accept || start_held) && access_busy;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      write_age <= '0;
++    end else if (pop && !head_entry.steer && head_entry.write) begin
++      write_age <= 2'(ACCESS_BEATS - 1);
++    end else if (write_age != 2'd0) begin
++      write_age <= write_age - 2'd1;
++    end
++  end
++
++  // Time the scan from its broadcast
++  assign scan_busy = since_broadcast < 12'(BUSY_CYCLES);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      since_broadcast <= 12'(BUSY_CYCLES);
++    end else if (start_go) begin
++      since_broadcast <= 12'd1;
++    end else if (scan_busy) begin
++      since_broadcast <= since_broadcast + 12'd1;
++    end
++  end
++
+   // Record overruns
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -179,7 +222,7 @@
+   assign head_waits = head_entry.write && !head_entry.steer
+                       && head_entry.target == TARGET_LOBE_DELAY
+                       && pending[head_entry.word[4:3]];
+-  assign pop = (queue_count != 4'd0) && ready && !scan_busy && (strobe_count != 6'd63)
++  assign pop = (queue_count != 4'd0) && ready && !scan_busy && !sample_strobe && !start_held
+                && !read_outstanding && !head_waits;
+ 
+   // Write the free tail slot in every cycle, and count from registers, so that
+@@ -228,7 +271,7 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       pending <= '0;
+-    end else if (accept) begin
++    end else if (start_go) begin
+       pending <= '0;
+     end else if (pop && head_entry.steer) begin
+       pending <= pending | head_entry.data[LOBES-1:0];
+@@ -255,15 +298,15 @@
+       sample_start <= 1'b0;
+       sample_apply <= '0;
+     end else begin
+-      sample_start <= accept;
+-      sample_apply <= accept ? pending : '0;
++      sample_start <= start_go;
++      sample_apply <= start_go ? pending : '0;
+       for (int p = 0; p < PARTITIONS; p++) begin
+         broadcast[p] <= '0;
+         broadcast[p][BC_PDM_LSB +: MICS] <= pdm_held[MICS * p +: MICS];
+         broadcast[p][BC_PDM_VALID] <= strobe_held;
+-        broadcast[p][BC_SAMPLE_START] <= accept;
+-        broadcast[p][BC_APPLY_LSB +: LOBES] <= accept ? pending : '0;
+-        broadcast[p][BC_GRID_HALF] <= accept && grid_half;
++        broadcast[p][BC_SAMPLE_START] <= start_go;
++        broadcast[p][BC_APPLY_LSB +: LOBES] <= start_go ? pending : '0;
++        broadcast[p][BC_GRID_HALF] <= start_go && grid_half;
+         if (pop && !head_entry.steer && head_entry.partition == 2'(p)) begin
+           broadcast[p][BC_TABLE_VALID] <= 1'b1;
+           broadcast[p][BC_TABLE_WRITE] <= head_entry.write;
+@@ -276,6 +319,9 @@
+     end
+   end
+ 
++  // A start is held for one access at most, far shorter than a sample period.
++  assert property (@(posedge clk) disable iff (!rst_n) !(accept && start_held));
++
+   function automatic logic too_long(input logic [10:0] integer_part);
+     return integer_part > 11'(MAX_DELAY);
+   endfunction
