@@ -9,13 +9,13 @@ LEVEL ?= beam_partition
 BUILD_ROOT ?= build
 PYTHON ?= python3
 
-# A functional ECO (ECO=1) changes the level's final layout by the patches in eco/, in a folder of its own, and
-# takes its sources from the patched copy there
-ECO ?=
-RUN_LEVEL := $(LEVEL)$(if $(ECO),_eco)
-BASE_OUT := $(BUILD_ROOT)/$(LEVEL)
-ECO_SOURCE := $(BUILD_ROOT)/$(RUN_LEVEL)/src
-RTL_SOURCE ?= $(if $(ECO),$(ECO_SOURCE)/design.json)
+# The top's RTL, model and benches are the locked sources with the patches of eco/ applied. make source writes
+# that copy into the top's folder, and every later step of the top reads it from there.
+PATCHED_LEVELS := rossano_bf
+PATCHES := $(sort $(wildcard eco/*.patch))
+RUN_LEVEL := $(LEVEL)
+SOURCE := $(BUILD_ROOT)/$(LEVEL)/src
+RTL_SOURCE ?= $(if $(filter $(LEVEL),$(PATCHED_LEVELS)),$(SOURCE)/design.json)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
@@ -30,7 +30,8 @@ STAMPS := $(OUT)/stamps
 LOGS := $(OUT)/logs
 
 # Sources and constraints
-rtl_part = $(shell $(PYTHON) scripts/rtl_files.py $(1) $(LEVEL) $(if $(RTL_SOURCE),--source $(RTL_SOURCE)))
+rtl_part = $(if $(RTL_SOURCE),$(if $(wildcard $(RTL_SOURCE)),$(shell $(PYTHON) scripts/rtl_files.py $(1) $(LEVEL) \
+  --source $(RTL_SOURCE))),$(shell $(PYTHON) scripts/rtl_files.py $(1) $(LEVEL)))
 export RTL_FILES := $(call rtl_part,files)
 export RTL_INCLUDES := $(call rtl_part,inc)
 export RTL_DEFINES := $(call rtl_part,defines)
@@ -71,7 +72,7 @@ $(2) 2>&1 | tee $(LOGS)/$(1).log; \
 echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1)_runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff level-signoff reset-x inside-checks pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
+.PHONY: source synth floorplan scan pdn place groute cts route eco gds hold-buffers clock-flat signoff level-signoff reset-x inside-checks pictures picture-final equivalence equivalence-selftest abstract views check-floorplan check-selftest check-selftest-final ci ci-flow early clean-level FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -86,11 +87,16 @@ eco: $(FINAL).odb
 gds: $(FINAL).gds
 abstract: $(ABSTRACT).lef
 
+# Patched copy of the sources, written afresh each time; the stages hash its files, not their dates
+source:
+	@test -n "$(RTL_SOURCE)" || { echo "source: $(LEVEL) takes the locked sources as they stand"; exit 1; }
+	$(PYTHON) scripts/eco_source.py --out $(SOURCE) --patches $(PATCHES) --cases eco/cases
+
 # Synthesis
 # The design description's file list, includes and defines are hashed, not the file, whose bench list
 # synthesis does not read
 $(STAMPS)/synth.sha: FORCE
-	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list for $(LEVEL)$(if $(RTL_SOURCE), in $(RTL_SOURCE); run make source first)"; exit 1; }
 	@$(PYTHON) scripts/stamp.py $@ --files tools/synth.tcl tools/tools.mk flow/kit.mk $(RTL_FILES) $(SDC_FILES) $(BLOCK_LIBS_SLOW) \
 	  --values "$(TOOL_VERSIONS)" $(TOP) $(MACROS) $(SYNTH_EFFORT) $(RESET_PORT) "$(SYNTH_DONT_USE)" \
 	  "$(RTL_INCLUDES)" "$(RTL_DEFINES)" $(KIT_SETTINGS)
@@ -170,7 +176,6 @@ $(ROUTE).odb: $(STAMPS)/route.sha
 	$(call run_stage,route,STAGE_IN=$(CTS).odb STAGE_OUT=$(ROUTE) $(PNR) flow/common/route.tcl)
 
 # Timing ECO on the routed design, which gives the final layout
-ifeq ($(ECO),)
 $(STAMPS)/eco.sha: FORCE | $(ROUTE).odb
 	@$(PYTHON) scripts/stamp.py $@ --files $(ROUTE).def $(SDC_FILES) flow/common/eco.tcl flow/common/clock_report.tcl $(LAYOUT_SCRIPTS) \
 	  --values "$(TOOL_VERSIONS)" $(LAYOUT_SETTINGS) $(KIT_SETTINGS) $(CORNER_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(ANTENNA_CELL)
@@ -178,9 +183,6 @@ $(STAMPS)/eco.sha: FORCE | $(ROUTE).odb
 $(FINAL).odb: $(STAMPS)/eco.sha
 	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v
 	$(call run_stage,eco,STAGE_IN=$(ROUTE).odb STAGE_OUT=$(FINAL) $(PNR) flow/common/eco.tcl)
-else
-include flow/eco.mk
-endif
 
 # GDS of the final layout, with the kit's cell and SRAM layouts
 $(FINAL).gds: $(FINAL).odb scripts/gds_merge.py flow/kit.mk
@@ -208,7 +210,7 @@ SIGNOFF_RUN ?= $(BUILD_ROOT)/signoff/$(RUN_LEVEL)
 level-signoff: $(FINAL).gds hold-buffers check-final
 	@test -f signoff/$(RUN_LEVEL).toml || { echo "level-signoff: signoff/$(RUN_LEVEL).toml is missing"; exit 1; }
 	$(call run_stage,signoff,signoff run signoff/$(RUN_LEVEL).toml -D build=$(OUT) $(if $(PARTITION_VIEWS),-D partition=$(PARTITION_VIEWS)) \
-	  $(if $(ECO),-D start=$(BASE_OUT)) -j $(THREADS) --out $(SIGNOFF_RUN))
+	  -j $(THREADS) --out $(SIGNOFF_RUN))
 	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "level-signoff: $(RUN_LEVEL) is not signed off: $$(grep '^SIGNOFF' $(LOGS)/signoff.log)"; exit 1; }
 
 # Every level from a clean checkout to GDS, its sign-off run and the project's own checks, with a summary
@@ -222,11 +224,11 @@ signoff:
 
 # Four-state simulation of reset from an unknown and from random start states, on the RTL
 reset-x:
-	$(call run_stage,reset_x,tests/reset_x/run.sh $(if $(ECO),--rtl $(ECO_SOURCE)/rtl) --build $(OUT)/reset_x)
+	$(call run_stage,reset_x,tests/reset_x/run.sh $(if $(RTL_SOURCE),--rtl $(SOURCE)/rtl) --build $(OUT)/reset_x)
 
 # Top testbench runs that look inside the design: activity against the plan, and the drop counters preset
 inside-checks:
-	$(call run_stage,inside_checks,BUILD=$(OUT)/tb_inside tb/inside_checks.sh)
+	$(call run_stage,inside_checks,BUILD=$(abspath $(OUT))/tb_inside $(if $(RTL_SOURCE),$(SOURCE)/)tb/inside_checks.sh)
 
 # Pictures of the placed design and of its congestion at global route
 IMAGES ?= doc/images

@@ -1,9 +1,7 @@
 # Placed cells by cause
 
 # Both levels at once, since the whole design counts the top and each copy of the partition
-# With ECO set, the functional ECO's top is one more stage of the top, and its results go apart
-CELL_ECO := rossano_bf_eco
-CELL_CAUSES := $(BUILD_ROOT)/cell_causes$(if $(ECO),_eco)
+CELL_CAUSES := $(BUILD_ROOT)/cell_causes
 CELL_LEVELS := beam_partition rossano_bf
 CELL_MACROS := $(foreach level,$(CELL_LEVELS),$(shell sed -n 's/^export MACROS := //p' flow/$(level)/config.mk))
 CELL_LEFS = $(STDCELL_LEF) $(foreach m,$(CELL_MACROS),$(call macro_view,lef,$(m).lef)) \
@@ -26,7 +24,7 @@ CELL_CAUSES_ARGS = --build $(BUILD_ROOT) --levels $(CELL_LEVELS) --lef $(CELL_LE
   --latch-cells $(foreach pattern,$(CELL_LATCHES),'$(pattern)') --scan-out $(SCAN_OUT) --estimate $(CELL_ESTIMATE) \
   --scan-enable $(SCAN_ENABLE) --reset $(RESET_PORT) --reset-synchronizer $(CELL_RESET_SYNCHRONIZER) --clock $(CLOCK_PORT) \
   --tree-cells $(foreach pattern,$(CELL_TREE_CELLS),'$(pattern)') \
-  --clock-gate-cells $(foreach pattern,$(CELL_CLOCK_GATES),'$(pattern)')$(if $(ECO), --eco $(CELL_ECO))
+  --clock-gate-cells $(foreach pattern,$(CELL_CLOCK_GATES),'$(pattern)')
 
 .PHONY: cell-causes cell-causes-selftest
 

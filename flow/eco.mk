@@ -1,4 +1,6 @@
 # Functional ECO on the level's routed layout
+# Release 1.6's stage, the lobe mute on release 1.5's routed top (make ECO=1 at commit d713362). The Makefile no
+# longer includes it, since release 1.7 lays the top out again from the patched sources.
 
 # Release 1.5's final DEFs, the ECO's start, by the leading digits of their SHA-256
 ECO_START_DEFS := beam_partition:31707ad370d2 rossano_bf:4d93282c7f6c

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Patched copy of the design's sources for a functional ECO"""
+"""Patched copy of the design's sources"""
 
 import argparse
 import json
@@ -25,7 +25,7 @@ def main():
     if args.out.exists():
         shutil.rmtree(args.out)
     args.out.mkdir(parents=True)
-    for folder in ("rtl", "tb", "model", "tests"):
+    for folder in ("rtl", "tb", "model", "tests", "tools", "designs"):
         shutil.copytree(folder, args.out / folder, ignore=shutil.ignore_patterns("__pycache__"))
     shutil.copy(args.design, args.out / "design.json")
 

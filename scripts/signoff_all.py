@@ -12,8 +12,6 @@ import time
 
 PARTITION = "beam_partition"
 TOP = "rossano_bf"
-# Release 1.6, the lobe mute: an ECO on release 1.5's routed top, built by make with ECO=1 in a folder of its own
-ECO_TOP = "rossano_bf_eco"
 # The read-back's verdict comes last, so that its selftest runs when the views have findings
 HANDOFF = ["handoff", "handoff-check", "handoff-selftest", "handoff-readback-selftest", "handoff-readback"]
 
@@ -27,23 +25,21 @@ def steps():
         ("partition hand-off", PARTITION, HANDOFF, ["partition sign-off"]),
         ("partition scan shift", PARTITION, ["netlist-checks"], ["partition flow"]),
         ("partition exceptions", PARTITION, ["exceptions", "exceptions-selftest"], ["partition sign-off"]),
-        ("top flow", TOP, ["gds", "hold-buffers", "check-final"], ["partition views"]),
-        ("frozen start", ECO_TOP, ["frozen-start", "frozen-start-selftest"], ["top flow"]),
-        ("ECO source", ECO_TOP, ["eco-source"], []),
-        ("ECO flow", ECO_TOP, ["gds", "hold-buffers", "check-final"], ["frozen start", "ECO source"]),
-        ("ECO sign-off", ECO_TOP, ["level-signoff"], ["ECO flow", "partition sign-off"]),
-        ("flat timing", ECO_TOP, ["flat-timing", "flat-timing-selftest", "flat-buses"], ["ECO sign-off"]),
-        ("top hand-off", ECO_TOP, HANDOFF, ["ECO sign-off"]),
-        ("top scan shift and bus latency", ECO_TOP, ["netlist-checks"], ["ECO flow"]),
-        ("reset from unknown state", ECO_TOP, ["reset-x"], ["ECO source"]),
-        ("activity and drop counters", TOP, ["inside-checks"], []),
-        ("partition boundary conditions", ECO_TOP, ["boundary"], ["ECO sign-off"]),
-        ("exceptions", ECO_TOP, ["exceptions", "exceptions-selftest"], ["ECO sign-off", "partition exceptions"]),
-        ("bus tracks and buffers", ECO_TOP, ["bus-tracks", "bus-tracks-selftest"], ["ECO flow"]),
-        ("placed cells by cause", ECO_TOP, ["cell-causes", "cell-causes-selftest"], ["ECO flow"]),
+        ("top source", TOP, ["source"], []),
+        ("top flow", TOP, ["gds", "hold-buffers", "check-final"], ["partition views", "top source"]),
+        ("top sign-off", TOP, ["level-signoff"], ["top flow", "partition sign-off"]),
+        ("flat timing", TOP, ["flat-timing", "flat-timing-selftest", "flat-buses"], ["top sign-off"]),
+        ("top hand-off", TOP, HANDOFF, ["top sign-off"]),
+        ("top scan shift and bus latency", TOP, ["netlist-checks"], ["top flow"]),
+        ("reset from unknown state", TOP, ["reset-x"], ["top source"]),
+        ("activity and drop counters", TOP, ["inside-checks"], ["top source"]),
+        ("partition boundary conditions", TOP, ["boundary"], ["top sign-off"]),
+        ("exceptions", TOP, ["exceptions", "exceptions-selftest"], ["top sign-off", "partition exceptions"]),
+        ("bus tracks and buffers", TOP, ["bus-tracks", "bus-tracks-selftest"], ["top flow"]),
+        ("placed cells by cause", TOP, ["cell-causes", "cell-causes-selftest"], ["top flow"]),
         ("partition power by group", PARTITION, ["power-groups", "power-groups-selftest", "clock-census"],
          ["partition sign-off"]),
-        ("top power by group", ECO_TOP, ["power-groups", "clock-census"], ["ECO sign-off"]),
+        ("top power by group", TOP, ["power-groups", "clock-census"], ["top sign-off"]),
     ]
 
 
@@ -56,7 +52,7 @@ def clean_environment(unset):
 
 def run_make(level, targets, args, log):
     """Run one make call and keep its output"""
-    flags = [f"LEVEL={TOP}", "ECO=1"] if level == ECO_TOP else [f"LEVEL={level}"]
+    flags = [f"LEVEL={level}"]
     command = ["make", "--no-print-directory", *flags, f"BUILD_ROOT={args.build}", f"THREADS={args.threads}",
                f"RUN_ID={args.run}"]
     command += targets
@@ -141,14 +137,12 @@ def main():
             f"{round(time.time() - start)} s at {args.threads} threads", ""]
     for name, verdict, seconds, note in rows:
         text.append(f"{verdict:8s} {name:34s} {seconds:6d} s  {note}")
-    for level in (PARTITION, ECO_TOP):
+    for level in (PARTITION, TOP):
         text += ["", f"{level} sign-off run"]
         text += ["  " + line for line in signoff_figures(pathlib.Path(args.build) / "signoff" / level)]
     text += ["", "flat timing"]
-    text += ["  " + line for line in read_lines(pathlib.Path(args.build) / ECO_TOP / "flat" / "summary.txt", r"\S")]
-    text += ["", "frozen start"]
-    text += ["  " + line for line in read_lines(pathlib.Path(args.build) / ECO_TOP / "logs" / "frozen_start.log", r"PASS|FAIL")]
-    for level in (PARTITION, ECO_TOP):
+    text += ["  " + line for line in read_lines(pathlib.Path(args.build) / TOP / "flat" / "summary.txt", r"\S")]
+    for level in (PARTITION, TOP):
         text += ["", f"{level} hold buffers and floorplan"]
         text += ["  " + line for line in read_lines(pathlib.Path(args.build) / level / "reports" / "hold_buffers.txt", r"^(PASS|FAIL)")]
         text += ["  " + line for line in read_lines(pathlib.Path(args.build) / level / "logs" / "check_final.log", r"^\s*(PASS|FAIL)|^check")]

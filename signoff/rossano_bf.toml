@@ -1,5 +1,6 @@
 include = "signoff/rossano_bf.limits.toml"
-design = "design.json"
+# The design description, RTL and benches are the patched copy that make source writes under the top's folder
+design = "$build/src/design.json"
 # The top is about 10 mm2 and 130,000 instances with fill, so every tool gets twice its time
 patience = 2
 
@@ -101,6 +102,18 @@ extra_rules = false
 # a release. Runs that reset mid-period or load tables are left out, since their periods are not whole.
 [[extra_bench]]
 top = "rossano_bf_tb"
-files = ["tb/bench_pkg.sv", "tb/activity_monitor.sv", "tb/register_driver.sv", "tb/lobe_checker.sv", "tb/rossano_bf_tb.sv"]
+files = ["$build/src/tb/bench_pkg.sv", "$build/src/tb/activity_monitor.sv", "$build/src/tb/register_driver.sv",
+         "$build/src/tb/lobe_checker.sv", "$build/src/tb/rossano_bf_tb.sv"]
 defines = ["ROSSANO_ACTIVITY"]
-plusargs = ["+test=workload", "+test=strobe_min", "+test=backpressure", "+test=cancel", "+test=srp"]
+plusargs = ["+test=workload +case_root=$build/src/tests/cases", "+test=strobe_min +case_root=$build/src/tests/cases",
+            "+test=backpressure +case_root=$build/src/tests/cases", "+test=cancel +case_root=$build/src/tests/cases",
+            "+test=srp +case_root=$build/src/tests/cases"]
+
+# Lobe mute: directed runs. The main bench's twelve runs are the command's limit, so these stand as an extra
+# bench: they count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "rossano_bf_tb"
+files = ["$build/src/tb/bench_pkg.sv", "$build/src/tb/register_driver.sv", "$build/src/tb/lobe_checker.sv",
+         "$build/src/tb/rossano_bf_tb.sv"]
+plusargs = ["+test=mute_each +case_root=$build/src/tests/cases", "+test=mute_entry +case_root=$build/src/tests/cases",
+            "+test=mute_queue +case_root=$build/src/tests/cases", "+test=mute_reset +case_root=$build/src/tests/cases"]

@@ -1,6 +1,7 @@
 include = "signoff/rossano_bf.limits.toml"
-# Release 1.6: the lobe mute, made as a functional ECO on release 1.5's routed top. The design description,
-# RTL and benches are the patched copy that make writes under the ECO's folder.
+# Release 1.6: the lobe mute, made as a functional ECO on release 1.5's routed top. It runs at commit d713362,
+# where make ECO=1 builds it. Release 1.7 lays the top out again and is judged by signoff/rossano_bf.toml.
+# The design description, RTL and benches are the patched copy that make writes under the ECO's folder.
 design = "$build/src/design.json"
 # The top is about 10 mm2 and 130,000 instances with fill, so every tool gets twice its time
 patience = 2

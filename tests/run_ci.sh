@@ -37,18 +37,17 @@ signoff_step() {
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-# Model and benches
-step model python3 -m pytest -q tests/test_model.py
+# The design's sources: the locked RTL, model and benches with the patches of eco/ applied
+SOURCE=$BUILD_ROOT/rossano_bf/src
+step source make source LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT
+
+# Model and benches, the top's extra benches among them
+step model bash -c "cd $SOURCE && python3 -m pytest -q tests/test_model.py"
 step partition_bench signoff_step "$OUT/partition_bench.verdict" run signoff/beam_partition.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_partition"
 step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top"
-# Release 1.6: the patched copy, its model and its benches' short runs, the mute runs among them
-step eco_source make eco-source LEVEL=rossano_bf ECO=1 BUILD_ROOT=$BUILD_ROOT
-step eco_model bash -c "cd $BUILD_ROOT/rossano_bf_eco/src && python3 -m pytest -q tests/test_model.py"
-step eco_bench signoff_step "$OUT/eco_bench.verdict" run signoff/rossano_bf_eco.toml \
-  --only design,bench,coverage -j "$THREADS" --out "$OUT/signoff_eco"
-step lanes bash tests/lanes_test.sh
+step lanes env BUILD_ROOT="$PWD/$BUILD_ROOT/lanes" bash "$SOURCE/tests/lanes_test.sh"
 step inside_checks make inside-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 
 # Partition flow to placement, equivalence and early sign-off
