@@ -144,17 +144,32 @@
 +stores every sample.
 --- a/tests/gen_top_cases.py
 +++ b/tests/gen_top_cases.py
-@@ -25,6 +25,9 @@
+@@ -2,6 +2,7 @@
+ """Top testbench case generator."""
+ 
+ import argparse
++import copy
+ import math
+ import pathlib
+ import sys
+@@ -25,9 +26,16 @@
  OP_MASK = 2
  OP_WAIT = 3
  OP_DEADLINE = 4
 +OP_ANCHOR = 5
 +OP_AFTER_ENTRY = 6
 +OP_ENTRY_CHECK = 7
++OP_ACK_LIMIT = 8
++OP_AT = 9
++OP_ENTRY_DELAY = 10
  OP_END = 15
  FLAG_PLAIN = 1
  FLAG_CUT = 2
-@@ -74,6 +77,13 @@
++FLAG_BASE = 4
+ 
+ # lobe word flags
+ WORD_OPTIONAL = 1 << 28
+@@ -74,6 +82,13 @@
  GROUP_SPLIT = 1200
  OUTPUT_SPAN = 3000
  
@@ -168,7 +183,22 @@
  # An access in the first cycles after reset waits for the reset synchronizer,
  # so the one-cycle answer of plain registers is checked only after these.
  SYNCHRONIZER_CYCLES = 8
-@@ -116,6 +126,9 @@
+@@ -81,6 +96,14 @@
+ NOMINAL_INTERVAL = 45
+ SAMPLE_PERIOD = NOMINAL_INTERVAL * pkg.STROBES_PER_SAMPLE
+ 
++# A table read sent by an empty queue outside a scan is acknowledged this many
++# cycles after its request, and its word returns 11 cycles after it was sent.
++TABLE_READ_CYCLES = 13
++READ_RETURN_CYCLES = 11
++
++# A table write is on its way to the partitions for this many beats.
++WRITE_BEATS = 4
++
+ 
+ def plain_register(address):
+     return address < top.TABLE_BASE and address != top.STEER and not (
+@@ -116,6 +139,9 @@
          self.fifo_window = None
          self.drops = [0, 0]
          self.samples = []
@@ -178,7 +208,7 @@
          self.op(OP_WAIT, data=0)
  
      # stimulus
-@@ -172,9 +185,41 @@
+@@ -172,9 +198,41 @@
                          self.model.note_drops(lobe_sets=int(lobe_set), peak_pairs=int(not lobe_set))
                          self.drops[0 if lobe_set else 1] += 1
                          continue
@@ -220,7 +250,7 @@
      # register traffic
  
      def op(self, code, address=0, data=0, flags=0):
-@@ -222,8 +267,32 @@
+@@ -222,12 +280,92 @@
          self.advance(self.free)
          self.op(OP_WRITE, address, data, self.flags(address, cut))
          self.model.reg_write(address, data, cycle=self.free - self.origin)
@@ -253,7 +283,67 @@
      def writes(self, pairs, cut=False):
          for address, data in pairs:
              self.write(address, data, cut=cut)
-@@ -257,6 +326,7 @@
+ 
++    def ack_limit(self, cycles):
++        """Make the bench fail unless the next access is acknowledged within cycles of its request."""
++        self.op(OP_ACK_LIMIT, data=cycles)
++
++    def send_at(self, at, address, data=None, done=None):
++        """Present a queued access in exactly one cycle, so that it leaves an empty queue in the next.
++
++        A write takes data, and a read returns the value that the model
++        predicts. done is the planned acknowledge, by default that of an
++        access that meets no scan.
++        """
++        if not queued_register(address):
++            raise ValueError(f"{self.name}: send_at needs a queued register")
++        if self.free > at:
++            raise ValueError(f"{self.name}: traffic planned to {self.free}, after the access at {at}")
++        self.op(OP_AT, data=at)
++        self.advance(at + 1)
++        if data is None:
++            value = self.model.reg_read(address, cycle=at + 1 - self.origin)
++            self.op(OP_READ, address, value)
++            planned = at + TABLE_READ_CYCLES
++        else:
++            self.model.reg_write(address, data, cycle=at + 1 - self.origin)
++            value = data
++            self.op(OP_WRITE, address, data)
++            planned = at + 1
++        self.queued_since_reset += 1
++        self.free = max(planned if done is None else done, at) + 1
++        return value
++
++    def entry_base(self, strobe):
++        """Make the bench take the entry of a sample's lobe set, with no start held, as the base of later checks."""
++        self.op(OP_ENTRY_DELAY, data=strobe, flags=FLAG_BASE)
++
++    def entry_hold(self, strobe, hold):
++        """Make the bench check that the lobe set of a sample strobe enters the FIFO hold cycles after the base."""
++        self.op(OP_ENTRY_DELAY, address=hold, data=strobe)
++
++    def moves_lobe_set(self, strobe, address, data):
++        """Return whether a table write changes the lobe set of a sample strobe, taken before it or after."""
++        self.advance(strobe)
++        pending = [entry for entry in self.strobes[self.fed:] if entry[0] <= strobe]
++        if not pending or pending[-1][0] != strobe:
++            raise ValueError(f"{self.name}: no strobe at {strobe} ahead of the model")
++        sets = []
++        for before in (True, False):
++            model = copy.deepcopy(self.model)
++            if before:
++                model.reg_write(address, data)
++            for cycle, bits in pending:
++                outputs = model.strobe(bits, cycle - self.origin)
++            if not outputs:
++                raise ValueError(f"{self.name}: the sample strobe at {strobe} gives no lobe set")
++            sets.append(outputs[:pkg.LOBES])
++        return sets[0] != sets[1]
++
+     def read(self, address, at=None, mask=0xFFFFFFFF, cut=False, expect=None):
+         """Read a register and compare it with the model, or with a given value."""
+         if at is not None:
+@@ -257,6 +395,7 @@
          if stopped and self.free >= cycle:
              raise ValueError(f"{self.name}: register traffic still planned at the stopped reset at {cycle}")
          self.advance(cycle)
@@ -261,7 +351,7 @@
          for start, _ in self.strobes[self.fed:]:
              if start < cycle + length + 16:
                  raise ValueError(f"{self.name}: strobe at {start} too close to the reset at {cycle}")
-@@ -277,6 +347,7 @@
+@@ -277,6 +416,7 @@
      def finish(self, end, directory):
          """Feed the remaining strobes and write the case files."""
          self.advance(NO_CYCLE)
@@ -269,7 +359,7 @@
          self.op(OP_END)
          if self.free > end:
              raise ValueError(f"{self.name}: traffic planned to {self.free}, after the end {end}")
-@@ -987,6 +1058,184 @@
+@@ -987,6 +1127,337 @@
      return case, end
  
  
@@ -451,10 +541,163 @@
 +    return case, end
 +
 +
++def held_cycles(write_offset=None, read_offset=None):
++    """Return the hold of a sample start behind accesses sent at these offsets from its strobe.
++
++    The start normally goes out in the cycle after the strobe, in which the
++    queue sends nothing. A write holds it while on its way, a read until its
++    word has returned.
++    """
++    start = 1
++    if write_offset is not None and write_offset <= 0:
++        start = max(start, write_offset + WRITE_BEATS)
++    if read_offset is not None and read_offset <= 0:
++        start = max(start, read_offset + READ_RETURN_CYCLES + 1)
++    return start - 1
++
++
++def phase_zero_half(rng, word, half):
++    """Return a random half of a phase 0 coefficient word, tap 3 kept near unity."""
++    taps = [int(rng.integers(-2048, 2048)) for _ in range(2)]
++    if word == 0 and half == 1:
++        taps[1] += standard.COEFFICIENT_ONE
++    return standard.pack_fields(taps) & 0xFFFFFFFF
++
++
++def whole_sample_lobe_loads(directions):
++    """Return shadow delay writes of lobes steered with whole-sample delays, which use phase 0."""
++    writes = []
++    for lobe, direction in directions.items():
++        delays = [round(field / pkg.PHASES) << 5 for field in standard.direction_delays(direction)]
++        for p in range(pkg.PARTITIONS):
++            for m, field in enumerate(standard.lobe_words(p, delays)):
++                writes.append((top.table_address(p, pkg.TARGET_LOBE_DELAY, pkg.MICS * lobe + m, 0), field))
++    return writes
++
++
++# queue_stop: strobes 30 cycles apart from cycle 2 stop after the 63rd strobe
++# of a sample. Accesses follow STOP_REQUEST cycles after the last strobe, and
++# the strobes resume STOP_RESUME cycles after the first access, so that a
++# missed acknowledge is reported before they resume.
++STOP_INTERVAL = 30
++STOP_REQUEST = 1672
++STOP_RESUME = 3200
++
++
++def queue_stop(lanes):
++    """Strobes that stop after the 63rd strobe of a sample, then table and register accesses."""
++    case = Case("queue_stop", lanes)
++    samples_before = 5
++    samples_after = 5
++
++    # two-sample frames and the coefficient tables, ahead of the first sample strobe
++    case.write(top.FRAME_LENGTH, 2)
++    case.write(top.CONTROL, 1)
++    coefficients = []
++    for p in range(pkg.PARTITIONS):
++        coefficients += standard.table_writes(p, pkg.TARGET_COEFFICIENT, standard.coefficient_table())
++    case.writes(coefficients)
++    words = standard.pdm_plane_wave(50, samples_before + samples_after + 1, frequency=1000.0, amplitude=0.3,
++                                    noise=0.05, seed=42)
++    stop = (samples_before + 1) * pkg.STROBES_PER_SAMPLE - 1
++    sample_cycles = case.add_strobes(2, STOP_INTERVAL, words[:stop])
++    case.deadline(sample_cycles[0] - STOP_INTERVAL - 40)
++
++    # Write a phase 0 coefficient half, a lobe 1 delay and its steer, read a
++    # phase 2 half and both written words, then plain registers. Each must be
++    # acknowledged within a sample period of its request.
++    request = case.strobes[-1][0] + STOP_REQUEST
++    coefficient = top.table_address(1, pkg.TARGET_COEFFICIENT, 1, 0)
++    lobe_delay = top.table_address(1, pkg.TARGET_LOBE_DELAY, pkg.MICS + 3, 0)
++    case.wait(request)
++    for address, data in ((coefficient, standard.pack_fields([-1500, 900])), (lobe_delay, 3 << 5),
++                          (top.STEER, 0b0010)):
++        case.ack_limit(SAMPLE_PERIOD)
++        case.write(address, data)
++    for address in (top.table_address(1, pkg.TARGET_COEFFICIENT, 5, 0), coefficient, lobe_delay):
++        case.ack_limit(SAMPLE_PERIOD)
++        case.read(address)
++    case.ack_limit(SAMPLE_PERIOD)
++    case.read(top.STEER, expect=0b0010)
++    case.ack_limit(SAMPLE_PERIOD)
++    case.read(top.SAMPLE_COUNT)
++
++    # resume with the sample strobe, which applies the steer
++    resume = request + STOP_RESUME
++    if case.free >= resume - 200:
++        raise ValueError(f"queue_stop: traffic planned to {case.free}, too close to the resume at {resume}")
++    later = case.add_strobes(resume, STOP_INTERVAL, words[stop:stop + samples_after * pkg.STROBES_PER_SAMPLE])
++    if later[0] != resume:
++        raise ValueError("queue_stop: the strobes do not resume with a sample strobe")
++    read_status_block(case, later[-1] + 2400)
++    end = end_after(case, later[-1])
++    print(f"queue_stop: last strobe at {case.strobes[stop - 1][0]}, accesses from {request}, resume at {resume}")
++    return case, end
++
++
++# queue_hold: one sample for each access and offset, after the sets that
++# hold little but the decimators' start
++HOLD_FIRST_SET = 5
++HOLD_OFFSETS = range(-14, 2)
++
++
++def queue_hold(lanes):
++    """Table writes and reads sent in each cycle from 14 before a sample strobe to 1 after."""
++    case = Case("queue_hold", lanes)
++    rng = np.random.default_rng(43)
++
++    # Every lobe has whole-sample delays and the grid stays clear, so every
++    # beam uses phase 0 of the coefficient table, which the accesses write.
++    coefficients = []
++    for p in range(pkg.PARTITIONS):
++        coefficients += standard.table_writes(p, pkg.TARGET_COEFFICIENT, standard.coefficient_table())
++    case.writes(coefficients + whole_sample_lobe_loads({0: 12, 2: 90, 3: 50}))
++    case.write(top.FRAME_LENGTH, 2)
++    case.write(top.STEER, 0b1101)
++    plan = [(False, offset) for offset in HOLD_OFFSETS] + [(True, offset) for offset in HOLD_OFFSETS]
++    words = standard.pdm_plane_wave(50, HOLD_FIRST_SET + len(plan) + 1, frequency=1000.0, amplitude=0.3,
++                                    noise=0.05, seed=43)
++    sample_cycles = start_samples(case, words, NOMINAL_INTERVAL)
++    addresses = [top.table_address(p, pkg.TARGET_COEFFICIENT, word, half)
++                 for p in range(pkg.PARTITIONS) for word in (0, 1) for half in (0, 1)]
++    case.entry_base(sample_cycles[HOLD_FIRST_SET - 1])
++
++    # A write alone sent at the offset, or a write two cycles ahead of a read
++    # of the same half sent at the offset. An access sent in the strobe's own
++    # cycle, offset 1, waits for the scan.
++    for index, (read, offset) in enumerate(plan):
++        strobe = sample_cycles[HOLD_FIRST_SET + index]
++        address = addresses[index % len(addresses)]
++        write_offset = offset - 2 if read else offset
++        _, _, word, half = top.decode_table_address(address)
++        for _ in range(20):
++            data = phase_zero_half(rng, word, half)
++            if case.moves_lobe_set(strobe, address, data):
++                break
++        else:
++            raise ValueError(f"queue_hold: no write to 0x{address:04x} changes the lobe set at {strobe}")
++        case.send_at(strobe + write_offset - 1, address, data)
++        if read:
++            waits = offset > 0
++            case.ack_limit(SAMPLE_PERIOD if waits else TABLE_READ_CYCLES)
++            done = strobe + case.sizes.scan_cycles + 200 if waits else None
++            if case.send_at(strobe + offset - 1, address, done=done) != data:
++                raise ValueError(f"queue_hold: read of 0x{address:04x} does not return the write before it")
++        case.entry_hold(strobe, held_cycles(write_offset, offset if read else None))
++
++    # read back every written half once the last scan has ended
++    case.wait(sample_cycles[-1] + 2000)
++    for address in addresses:
++        case.read(address)
++    read_status_block(case, case.free)
++    end = end_after(case, sample_cycles[-1])
++    return case, end
++
++
  RUNS = {
      "workload": workload,
      "strobe_min": strobe_min,
-@@ -999,6 +1248,10 @@
+@@ -999,6 +1470,12 @@
      "srp": srp,
      "tables": tables,
      "rounding": rounding,
@@ -462,6 +705,8 @@
 +    "mute_entry": mute_entry,
 +    "mute_queue": mute_queue,
 +    "mute_reset": mute_reset,
++    "queue_stop": queue_stop,
++    "queue_hold": queue_hold,
  }
  
  # runs too long for the bench's time budget, generated only when named

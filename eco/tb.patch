@@ -1,16 +1,25 @@
 --- a/tb/bench_pkg.sv
 +++ b/tb/bench_pkg.sv
-@@ -8,6 +8,9 @@
+@@ -8,11 +8,18 @@
    localparam logic [3:0] OP_MASK = 4'd2;
    localparam logic [3:0] OP_WAIT = 4'd3;
    localparam logic [3:0] OP_DEADLINE = 4'd4;
 +  localparam logic [3:0] OP_ANCHOR = 4'd5;
 +  localparam logic [3:0] OP_AFTER_ENTRY = 4'd6;
 +  localparam logic [3:0] OP_ENTRY_CHECK = 4'd7;
++  localparam logic [3:0] OP_ACK_LIMIT = 4'd8;
++  localparam logic [3:0] OP_AT = 4'd9;
++  localparam logic [3:0] OP_ENTRY_DELAY = 4'd10;
    localparam logic [3:0] OP_END = 4'd15;
  
    // register operation flags
-@@ -30,14 +33,18 @@
+   localparam int FLAG_PLAIN = 0;
+   localparam int FLAG_CUT = 1;
++  localparam int FLAG_BASE = 2;
+ 
+   // lobe word flags
+   localparam int WORD_OPTIONAL = 28;
+@@ -30,14 +37,18 @@
    localparam int STROBE_MIN_CYCLES = (rossano_pkg::PERIOD_MIN_CYCLES + rossano_pkg::STROBES_PER_SAMPLE - 1)
                                       / rossano_pkg::STROBES_PER_SAMPLE;
  
@@ -117,7 +126,7 @@
    output logic        finished,
    output int          errors,
    output int          completed
-@@ -32,6 +35,10 @@
+@@ -32,6 +35,14 @@
    logic        trace;
    logic        reset_seen;
    logic [31:0] drop_preset;
@@ -125,20 +134,42 @@
 +  int          entries_seen;
 +  int          anchor;
 +  int          accepted;
++  int          next_limit;
++  int          ack_limit;
++  logic        limit_missed;
++  int          entry_base;
  
    // load the operation list
    initial begin
-@@ -51,6 +58,9 @@
+@@ -51,6 +62,13 @@
        drop_preset = '0;
      end
      reset_seen = 1'b0;
 +    entries_seen = 0;
 +    anchor = 0;
 +    accepted = 0;
++    next_limit = 0;
++    ack_limit = 0;
++    limit_missed = 1'b0;
++    entry_base = -1;
      errors = 0;
      completed = 0;
      finished = 1'b0;
-@@ -79,10 +89,23 @@
+@@ -68,6 +86,13 @@
+     return int'(ops[i][59:56]);
+   endfunction
+ 
++  function automatic string access_name(int i);
++    if (code(i) == OP_WRITE) begin
++      return "write";
++    end
++    return "read";
++  endfunction
++
+   function automatic logic flag(int i, int bit_index);
+     return ops[i][52 + bit_index];
+   endfunction
+@@ -79,10 +104,23 @@
      end
    endtask
  
@@ -162,7 +193,7 @@
      ready_for_access = 1'b0;
      while (!ready_for_access && code(index) != OP_END && segment_of(index) == segment) begin
        case (code(index))
-@@ -104,6 +127,57 @@
+@@ -104,6 +142,107 @@
            end
            index++;
          end
@@ -217,20 +248,94 @@
 +            ready_for_access = 1'b1;
 +          end
 +        end
++
++        // Give the next access a limit on its acknowledge, in cycles from
++        // its first presentation.
++        OP_ACK_LIMIT: begin
++          next_limit = int'(ops[index][31:0]);
++          index++;
++        end
++
++        // Present the next access in exactly the given cycle.
++        OP_AT: begin
++          due = int'(ops[index][31:0]);
++          if (due <= cycle + 1) begin
++            if (due < cycle + 1) begin
++              report($sformatf("access due in cycle %0d presented late", due));
++            end
++            index++;
++          end else begin
++            ready_for_access = 1'b1;
++          end
++        end
++
++        // Check that the lobe set of the sample strobe in the given cycle
++        // entered the planned hold later than a set without one. A base
++        // entry gives the delay of a set without a hold.
++        OP_ENTRY_DELAY: begin
++          found = entry_after(int'(ops[index][31:0]));
++          if (found >= 0 && flag(index, FLAG_BASE)) begin
++            entry_base = found - int'(ops[index][31:0]);
++            $display("cycle %0d: lobe set of the sample strobe in cycle %0d entered %0d cycles after it, without a hold",
++                     cycle, ops[index][31:0], entry_base);
++            index++;
++          end else if (found >= 0) begin
++            $display("cycle %0d: lobe set of the sample strobe in cycle %0d entered %0d cycles after it, hold %0d planned",
++                     cycle, ops[index][31:0], found - int'(ops[index][31:0]), ops[index][47:32]);
++            if (entry_base < 0) begin
++              report("lobe set entry checked before a set without a hold was seen");
++            end else if (found - int'(ops[index][31:0]) != entry_base + int'(ops[index][47:32])) begin
++              report($sformatf("lobe set of the sample strobe in cycle %0d held %0d cycles, planned %0d",
++                               ops[index][31:0], found - int'(ops[index][31:0]) - entry_base, ops[index][47:32]));
++            end
++            index++;
++          end else if (cycle > int'(ops[index][31:0]) + rossano_pkg::PERIOD_MIN_CYCLES) begin
++            report($sformatf("no lobe set seen entering within %0d cycles of the sample strobe in cycle %0d",
++                             rossano_pkg::PERIOD_MIN_CYCLES, ops[index][31:0]));
++            index++;
++          end else begin
++            ready_for_access = 1'b1;
++          end
++        end
++
          default: begin
            ready_for_access = 1'b1;
          end
-@@ -183,6 +257,9 @@
+@@ -119,6 +258,9 @@
+         active = 1'b1;
+         presented = cycle + 1;
+         timed_out = 1'b0;
++        ack_limit = next_limit;
++        next_limit = 0;
++        limit_missed = 1'b0;
+         reg_req <= 1'b1;
+         reg_write <= (code(index) == OP_WRITE);
+         reg_addr <= ops[index][47:32];
+@@ -135,6 +277,8 @@
+       $display("cycle %0d: access to 0x%04h cut by reset", cycle, ops[index][47:32]);
+     end
+     active = 1'b0;
++    ack_limit = 0;
++    next_limit = 0;
+     segment++;
+     while (code(index) != OP_END && segment_of(index) < segment) begin
+       if ((code(index) == OP_WRITE || code(index) == OP_READ) && !flag(index, FLAG_CUT)) begin
+@@ -183,6 +327,14 @@
        report($sformatf("read 0x%04h: expected 0x%08h got 0x%08h (mask 0x%08h)",
                         ops[index][47:32], expected, reg_rdata, mask));
      end
 +    if (code(index) == OP_WRITE) begin
 +      accepted = cycle - 1;
 +    end
++    if (ack_limit > 0) begin
++      $display("cycle %0d: %s 0x%04h requested in cycle %0d, acknowledged after %0d cycles, limit %0d",
++               cycle, access_name(index), ops[index][47:32], presented, latency, ack_limit);
++    end
++    ack_limit = 0;
      mask = '1;
      active = 1'b0;
      completed++;
-@@ -195,6 +272,14 @@
+@@ -195,6 +347,14 @@
    end
  
    always @(posedge clk) begin
@@ -245,6 +350,19 @@
      if (rst_n && reset_seen && cycle > 0) begin
        $display("cycle %0d: register driver saw a reset with the clock stopped", cycle);
        enter_reset();
+@@ -228,6 +388,12 @@
+         report($sformatf("reg_rdata 0x%08h without reg_ack", reg_rdata));
+       end
+ 
++      if (active && ack_limit > 0 && !limit_missed && cycle - presented >= ack_limit) begin
++        report($sformatf("%s 0x%04h requested in cycle %0d: no acknowledge within %0d cycles",
++                         access_name(index), ops[index][47:32], presented, ack_limit));
++        limit_missed = 1'b1;
++      end
++
+       if (active && !timed_out && cycle - presented > ACK_TIMEOUT) begin
+         report($sformatf("no acknowledge for 0x%04h after %0d cycles",
+                          ops[index][47:32], ACK_TIMEOUT));
 --- a/tb/rossano_bf_tb.sv
 +++ b/tb/rossano_bf_tb.sv
 @@ -69,6 +69,8 @@

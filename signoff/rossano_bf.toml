@@ -109,11 +109,13 @@ plusargs = ["+test=workload +case_root=$build/src/tests/cases", "+test=strobe_mi
             "+test=backpressure +case_root=$build/src/tests/cases", "+test=cancel +case_root=$build/src/tests/cases",
             "+test=srp +case_root=$build/src/tests/cases"]
 
-# Lobe mute: directed runs. The main bench's twelve runs are the command's limit, so these stand as an extra
-# bench: they count for coverage and mutants, but not at a release.
+# Lobe mute and the table queue at stopped and close strobes: directed runs. The main bench's twelve runs are
+# the command's limit, so these stand as an extra bench: they count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rossano_bf_tb"
 files = ["$build/src/tb/bench_pkg.sv", "$build/src/tb/register_driver.sv", "$build/src/tb/lobe_checker.sv",
          "$build/src/tb/rossano_bf_tb.sv"]
 plusargs = ["+test=mute_each +case_root=$build/src/tests/cases", "+test=mute_entry +case_root=$build/src/tests/cases",
-            "+test=mute_queue +case_root=$build/src/tests/cases", "+test=mute_reset +case_root=$build/src/tests/cases"]
+            "+test=mute_queue +case_root=$build/src/tests/cases", "+test=mute_reset +case_root=$build/src/tests/cases",
+            "+test=queue_stop +first_reset=4 +case_root=$build/src/tests/cases",
+            "+test=queue_hold +case_root=$build/src/tests/cases"]

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 # every accepted lane count but the package's own
 default=$(python3 -c 'from model import rossano_pkg; print(rossano_pkg.LANES)')
 root=${BUILD_ROOT:-build/lanes}
-top_cases=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_stop)
-top_runs=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_mid:test_mode reset_stop:test_mode)
+top_cases=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_stop queue_stop queue_hold)
+top_runs=(workload strobe_min strobe_below reset_mid backpressure resteer srp tables rounding cancel reset_mid:test_mode reset_stop:test_mode queue_stop:first_reset=4 queue_hold)
 partition_runs=(workload strobe_min tables reset_mid pass grid_half overrun full_scale)
 expected=0
 passed=0
