@@ -78,8 +78,9 @@ First review
      - The shortest strobe interval was unbounded. At 33 cycles the idle
        window is empty and a table read hangs.
      - Moderate
-     - Shortest interval 25 cycles at 3 lanes (35 at 4). An early sample start is
-       dropped and counted.
+     - Strobes at least 14 cycles apart at 3 lanes (17 at 4 and 5), and every
+       sample start accepted from 25 cycles (35 at 4, 36 at 5). An early
+       sample start is dropped and counted.
      - Top bench ``strobe_min`` and ``strobe_below``.
    * - R9
      - The freeze had no lower bound, so adaptation could resume in the middle

@@ -290,18 +290,29 @@ that ends cycle 0.
      - The reset value of each chain's last register
      - Functional values, which carry no meaning outside the test modes
 
+The fall of ``rst_n`` clears the lobe output and the register answer without
+a clock edge, as the interface description gives (section Reset), so an edge
+of the audio DSP or the register controller close to it can take a torn word
+or a metastable valid or acknowledge. To reset the block alone, with the
+audio DSP running, hold ``lobe_ready`` low and leave no register request
+outstanding from at least one cycle before ``rst_n`` falls until the reset
+has ended. Otherwise reset the audio DSP and the register controller with the
+block.
+
 From cycle 2 every SRAM of both levels is written to zero, 256 cycles with all
 SRAMs in parallel. The top counts 272 cycles, the 256 and a margin of 16 for
-the partitions' reset path, and reads ``STATUS`` bit 0 (ready) as 1 from
-cycle 274 on. A sample start is accepted only after that. The first sample
-strobe is the 64th strobe counted. At the shortest strobe interval of the built
-3 lanes, 25 cycles, the 64th strobe comes at least 1,575 cycles after the
-first, so the clear never delays the first sample start at a legal strobe
-rate. At the nominal 45-cycle interval the first sample start is accepted at
-the 64th strobe, about one sample period after reset, and the first lobe set
-follows once that sample's scan has run. A receiver of the lobe output must
-discard a lobe set that a reset cut short, since the next word after a reset
-is always tag 0 of a new set.
+the partitions' reset path. A ``STATUS`` read presented in cycle 274 or later
+returns ready as 1, and one presented earlier returns 0 (272 in test mode).
+Run ``figures`` measured both. A sample start is accepted only after that. The
+first sample strobe is the 64th strobe counted. With the closest strobes that
+the interface description allows at the built 3 lanes (section PDM input), 14
+cycles apart, the 64th strobe comes at least 882 cycles after the first, so
+the clear never delays the first sample start at a legal strobe rate. At the
+nominal 45-cycle interval the first sample start is accepted at the 64th
+strobe, about one sample period after reset, and the first lobe set follows
+once that sample's scan has run. A receiver of the lobe output must discard a
+lobe set that a reset cut short, since the next word after a reset is always
+tag 0 of a new set.
 
 Test
 ----
@@ -390,15 +401,13 @@ their scan inputs, so ``scan_in`` has 2.17 ns (30% of 7.2338 ns) there. Drive
 Hand-off views
 --------------
 
-Release 1.6 hands over the ECO'd top. ``make handoff LEVEL=rossano_bf ECO=1``
-writes its views to ``build/rossano_bf_eco/handoff/``, with the same files,
-names and manifest as release 1.5's. Its outline, pins, pin order, partitions,
-SRAMs, clock tree (but for four registers on an existing clock gate) and
-TopMetal2 are those of release 1.5, as the sign-off command's frozen check
-shows, so a floorplan and a supply plan made for release 1.5 stand. Its
-netlist, GDS, SPEF and timing views change with the patch and must be taken
-afresh. Release 1.5's views are still built by ``make handoff
-LEVEL=rossano_bf``. The lobe mute ECO record gives the patch and its figures.
+Release 1.7 hands over a top laid out afresh from its patched sources. Its
+floorplan comes from the same scripts and settings as that of releases 1.5
+and 1.6, so its outline, pins, pin order, partition and SRAM places and
+TopMetal2 stand where they were, and a floorplan and a supply plan made for
+those releases stand. Its netlist, GDS, SPEF and timing views change and must
+be taken afresh. Release 1.6's views, of the lobe mute ECO on release 1.5's
+top, are built at commit d713362 (``make handoff LEVEL=rossano_bf ECO=1``).
 
 ``make handoff LEVEL=rossano_bf`` writes the views of the top's final layout to
 ``build/rossano_bf/handoff/``, and ``make handoff LEVEL=beam_partition`` those

@@ -4,14 +4,16 @@ Rossano-BF interface
 This is what you see at the ports and registers of ``rossano_bf`` and of the
 partition ``beam_partition``. The function behind them is given in the design
 plan. All ports are synchronous to the rising edge of ``clk`` except
-``rst_n``.
+``rst_n``, whose fall also clears the outputs at once (see Reset).
 
-This page describes release 1.6, which adds the lobe mute of ``CONTROL`` and
-reads version 2 in ``ID``. Release 1.6 is made as an ECO on the routed top of
-release 1.5, with the same ports, pins, partitions, SRAMs, buses and budgets
-(see the ECO record). Release 1.5 has no mute: on it, ``CONTROL`` bits [7:4]
-read zero and ignore writes, and ``ID`` reads version 1. Firmware tells the two
-apart by the version field of ``ID``.
+This page describes release 1.7. Release 1.6 added the lobe mute of
+``CONTROL`` and reads version 2 in ``ID``. Release 1.7 keeps both, and its
+table queue also sends in the last strobe interval before a sample strobe, so
+table accesses are answered while the strobes stop (see Register port). Its
+ports, registers and ``ID`` are those of release 1.6. Release 1.5 has no mute:
+on it, ``CONTROL`` bits [7:4] read zero and ignore writes, and ``ID`` reads
+version 1. Firmware tells release 1.5 from the later ones by the version
+field of ``ID``.
 
 Top ports
 ---------
@@ -100,10 +102,14 @@ PDM input
 ---------
 
 ``pdm_data`` is taken in each cycle in which ``pdm_strobe`` is high. Strobes
-must be at least 25 cycles apart at the built 3 lanes (35 at 4 lanes, 36 at 5) for every
-sample to be formed. A shorter interval is allowed, and the sample starts that
-come too early are dropped as overruns, counted in ``OVERRUN_COUNT``. The
-register port keeps working at any strobe interval.
+must be at least 14 cycles apart at the built 3 lanes (17 at 4 and 5 lanes).
+Closer strobes, strobes in consecutive cycles included, are not allowed. With
+strobes 25 cycles apart or more (35 at 4 lanes, 36 at 5) every sample start is
+accepted. At shorter intervals every sample is still decimated and stored, and
+the sample starts that come too early are dropped as overruns, counted in
+``OVERRUN_COUNT``. The design plan derives both limits (section Sample
+schedule). The register port keeps working however the strobes run, and also
+while they stop.
 
 Lobe output
 -----------
@@ -130,7 +136,8 @@ before the next lobe set.
 
 The FIFO holds 8 words. A lobe set enters only with 4 free entries and a peak
 pair only with 2, else the whole group is dropped and counted in
-``DROP_COUNT``. The receiver therefore always sees whole groups.
+``DROP_COUNT``. A word that leaves in a group's entry cycle does not count as
+free for that group. The receiver therefore always sees whole groups.
 
 Lobe mute
 ~~~~~~~~~
@@ -145,13 +152,36 @@ muted lobe, so a lobe that is unmuted shows its current output at once.
 The mask is applied as a set enters the FIFO. A set enters in one cycle, all
 four words together, and when the FIFO was empty ``lobe_valid`` rises in the
 next cycle with the set's first word. Each set takes the mask that
-``CONTROL`` holds in its entry cycle. A write to ``CONTROL`` is accepted in the
-cycle before its ``reg_ack`` and changes the mask at the end of that cycle, so
-the new mask applies to every set that enters in the cycle of ``reg_ack`` or
-later. Sets already in the FIFO leave as they entered. A set that is dropped
-for want of room is counted as before, whatever the mask. The entry cycle can
-be seen at the ports only for a set that enters an empty FIFO, so aim a write
-that must meet an entry at such a set.
+``CONTROL`` holds in its entry cycle. A write to ``CONTROL`` changes the mask
+at the end of the cycle in which it is accepted, so the new mask applies to
+every set that enters in the cycle of ``reg_ack`` or later. Sets already in
+the FIFO leave as they entered. A set that is dropped for want of room is
+counted as before, whatever the mask. The entry cycle can be seen at the ports
+only for a set that enters an empty FIFO, so aim a write that must meet an
+entry at such a set.
+
+A lobe set enters the FIFO a fixed number of cycles after its sample strobe,
+and 113 cycles later for each of lobes 0 to 2 that adapts on that sample.
+Lobe 3 adapts after its set has entered, so it adds nothing. A peak pair
+enters a fixed number of cycles after the strobe of the frame's last sample.
+Both come later by the cycles of a held sample start (see Where requests
+meet). Run ``figures`` measured these entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Lobe set with none of lobes 0 to 2 adapting (cycles after the strobe)
+     - Peak pair (cycles after the strobe)
+   * - 3
+     - 553
+     - 1,511
+   * - 4
+     - 554
+     - 2,156
+   * - 5
+     - 572
+     - 2,202
 
 A write to ``CONTROL`` sets ``run`` and the mask together, so write both
 fields each time. Bits [3:1] and [31:8] read zero and ignore writes. Reset
@@ -166,16 +196,39 @@ A request is ``reg_req`` high with ``reg_write``, ``reg_addr`` and
 cycle after the request is first presented. ``reg_rdata`` is valid in that
 cycle and zero otherwise. If ``reg_req`` is still high in the cycle after
 ``reg_ack``, that is a new request, so back-to-back requests are served in
-order, one acknowledge each. Plain registers answer in the next cycle. Power
-map reads take a few cycles. Table writes and steer writes are acknowledged
-when they enter the queue, and are held without an acknowledge while the queue
-is full. Table reads are acknowledged when the word returns, which can take up
-to one sample period.
+order, one acknowledge each.
+
+Plain registers answer in the next cycle, and a plain register write is
+accepted in the cycle before its ``reg_ack``. A power map read is answered 6
+cycles after the request when the power map SRAM is free. While a frame
+accumulates it may wait for a free SRAM cycle, and is answered at most 8
+cycles after the request at 3 lanes (10 at 4 lanes, 12 at 5). A power map read
+presented before the SRAM clear after reset has ended waits for it, and is
+answered in cycle 263 (261 in test mode).
+
+Table writes and steer writes are acknowledged when they enter the top's
+8-entry queue, and are held without an acknowledge while the queue is full. A
+table read is acknowledged when its word returns. Once the SRAM clear after
+reset has ended, the queue sends its entries to the partitions in the order
+they were accepted, one write or steer a cycle, in every cycle outside a scan
+except the cycle after a sample strobe and the cycles of a held sample start
+(see Where requests meet). A read holds the queue until its word returns. The
+design plan (section Tables and re-steering) gives these cycles and the round
+trip of a read. A read that comes too late for the last cycle in which the queue can send before
+a scan waits for that scan. One presented in the cycle of a sample strobe
+whose start is accepted is acknowledged 1,517 cycles after the request at 3
+lanes (2,157 at 4 lanes, 2,205 at 5). Behind a write that holds that sample's
+start (see Where requests meet), a read presented in that cycle or the next
+waits 2 cycles more, 1,519 cycles (2,159, 2,207). No table access waits
+longer, however the strobes run or stop, except a lobe delay write behind a
+pending apply (see Where requests meet). Run ``figures`` measured the
+latencies of this section.
 
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read zero and ignore writes.
+Addresses are word addresses. Unlisted addresses read zero, ignore writes and
+answer in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +318,9 @@ Addresses are word addresses. Unlisted addresses read zero and ignore writes.
      - 0
      - See below
 
+An overrun is counted in the cycle after its sample strobe. A write of 1 to
+bit 1 of ``STATUS`` that is accepted in that same cycle leaves the bit set.
+
 Table window
 ------------
 
@@ -293,13 +349,14 @@ half``, for partition p (0 to 3). Each access moves one 32-bit half of a
      - Lobe delays
      - 0 to 31
      - Word 8l + m holds the shadow delay of lobe l, microphone m, in
-       bits [15:0] of the low half; the high half reads zero and ignores
-       writes
+       bits [15:0] of the low half. Bits [31:16] of the low half and the
+       whole high half read zero and ignore writes.
 
 Word numbers above a table's size are taken modulo its size. Target 3 reads
-zero and ignores writes. A delay field (bits [15:0] and [31:16] of a direction
-grid half, bits [15:0] of a lobe delay) is clamped as the design plan says.
-Partitions reset their lobe delays to zero and clear their tables to zero.
+zero, ignores writes, answers in the next cycle and never enters the queue. A
+delay field (bits [15:0] and [31:16] of a direction grid half, bits [15:0] of
+a lobe delay) is clamped as the design plan says. Partitions reset their lobe
+delays to zero and clear their tables to zero.
 
 Where requests meet
 -------------------
@@ -312,6 +369,23 @@ Where requests meet
    * - Table write and lane reads on one table
      - The write waits in the queue until no scan runs, so lane reads are
        never disturbed. It takes effect from the next scan.
+   * - Table access sent to the partitions just before a sample strobe
+     - The sample start is held until the access is done, and the queue
+       sends nothing meanwhile. The hold is 11 cycles at most, for a read
+       presented to an empty queue in the cycle before the sample strobe,
+       and 3 cycles at most for a write. Acceptance, overruns and
+       ``SAMPLE_COUNT`` are still decided at the strobe, and the scan reads
+       the same samples as without the hold. A write sent before the strobe
+       takes effect in that sample's scan. Run ``figures`` measured the
+       holds.
+   * - Write to the run bit of ``CONTROL``, ``FREEZE_LENGTH``,
+       ``STEP_SIZE`` or ``FRAME_LENGTH`` near a sample strobe
+     - The run bit, ``FREEZE_LENGTH`` and ``STEP_SIZE`` are taken at each
+       accepted sample start, and ``FRAME_LENGTH`` at each frame start. A
+       write accepted no later than the cycle after the sample strobe
+       applies to that sample (or to the frame that it starts), and a later
+       one from the next. A held start moves this limit later by the cycles
+       of the hold. Run ``figures`` showed both limits with the run bit.
    * - Table read after a write to the same word
      - The queue keeps order, so the read returns the written value.
    * - Register access during table traffic
@@ -331,8 +405,9 @@ Where requests meet
        starts from its reset state at the first clock edge after ``rst_n``
        rises.
    * - Lobe delay write while an apply of that lobe is pending
-     - Waits until the apply has been broadcast. Writes to other lobes and
-       tables behind it wait too, since the queue keeps order.
+     - Waits until the apply has been broadcast with the next accepted
+       sample start, however long the strobes stop. Writes to other lobes
+       and tables behind it wait too, since the queue keeps order.
    * - Sample strobe while a scan runs
      - Dropped and counted as an overrun. The register port and the queue
        keep working.
@@ -341,8 +416,8 @@ Where requests meet
    * - Two lobes re-steered by one steer write
      - Both apply at the same sample start and both freeze.
    * - Power map read while a frame accumulates
-     - Returns the last completed frame. The read waits for a free SRAM
-       cycle, at most a few cycles.
+     - Returns the last completed frame, within the latency given under
+       Register port.
    * - ``CONTROL`` write that changes the mute mask while sets wait in the
        FIFO
      - Sets already in the FIFO leave as they entered, also while
@@ -361,6 +436,13 @@ Reset
 ``rst_n`` is the block's only reset and ``clk`` its only clock. Hold
 ``rst_n`` low over at least 4 rising edges of ``clk``. While it is low,
 ``reg_ack`` and ``lobe_valid`` are low and no port accepts a transfer.
+
+The fall of ``rst_n`` clears ``lobe_valid``, ``lobe_data``, ``lobe_tag``,
+``reg_ack`` and ``reg_rdata`` at once, without a clock edge, and each of their
+flops clears at its own time. A receiver that samples them close to the fall
+can take a torn word (tag 5 read as 4, say, or a lobe word partly zeroed in a
+complete set) or a metastable ``lobe_valid`` or ``reg_ack``. The integration
+notes (section Reset) give the rule for a reset of the block alone.
 
 With ``test_mode`` low the reset passes through a two-flop synchronizer, so
 the logic behind the ports leaves reset on the second rising edge after
@@ -405,7 +487,7 @@ SRAM bit of the simulation starts at a random value.
        (the strobe must be ignored)
    * - Reset while lobes are muted, with a ``CONTROL`` read in the first
        cycle after it
-     - ``test=mute_reset`` (release 1.6, a run of the ECO's extra bench)
+     - ``test=mute_reset``, a run of the top's extra bench
    * - ``lobe_ready`` high in the first cycle after reset
      - Every run except ``test=strobe_min`` and ``test=resteer``, which
        drive ``lobe_ready`` at random

@@ -132,7 +132,7 @@ covered every second sample, and the partial word is 104 bits wide.
      - Slot (cycles)
      - Scan (cycles)
      - Shortest sample period (cycles)
-     - Shortest strobe interval (cycles)
+     - Shortest strobe interval with every sample start accepted (cycles)
    * - 3
      - 68 (4 lobes, half the grid)
      - 23
@@ -176,10 +176,64 @@ At a sample strobe the top accepts a sample start when both of these hold:
   (1,600 cycles at 3 lanes, 2,240 at 4).
 
 An accepted sample start is broadcast to all four partitions in the same beat
-as the strobe's PDM bits, and each partition starts a scan on it. A sample
-strobe that is not accepted is an overrun: nothing is broadcast, the sticky
-overrun bit is set and the overrun counter counts up. Its sample is still
-decimated and stored, so the next accepted scan uses the newest samples.
+as the strobe's PDM bits, and each partition starts a scan on it. When a
+table access is still on its way to the partitions, the broadcast waits for it
+(see Tables and re-steering). A sample strobe that is not accepted is an
+overrun: nothing is broadcast, the sticky overrun bit is set and the overrun
+counter counts up. Its sample is still decimated and stored, so the next
+accepted scan uses the newest samples.
+
+The closest strobes that the design takes follow from two limits:
+
+* Each partition's two comb engines read the integrator of their microphone c
+  (0 to 3) 5 + 4c cycles after a decimating strobe, the 32nd or 64th of a
+  sample, reaches the partition, and the next strobe changes the integrators
+  4 cycles after it arrives. A strobe must therefore follow a decimating one
+  by at least 14 cycles at every lane count. The integrators step their four
+  stages one a cycle through one adder, so two strobes closer than 4 cycles
+  collide anywhere.
+* The sample store holds two samples in flops while a scan runs. The first
+  microphone of a sample completes 34 cycles after its sample strobe at the
+  port, and the partition's scan that the strobe starts ends the scan length,
+  the slot length, LANES and 15 cycles after it. The third sample from that
+  strobe, 128 strobe intervals later, must not start to complete before the
+  scan has ended, so 128 intervals must exceed that end less 34 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Scan end after its sample strobe (cycles)
+     - 128 intervals must exceed (cycles)
+     - Closest strobes for the sample store (cycles)
+     - Closest strobes (cycles)
+   * - 3
+     - 1,498
+     - 1,464
+     - 12
+     - 14
+   * - 4
+     - 2,139
+     - 2,105
+     - 17
+     - 17
+   * - 5
+     - 2,190
+     - 2,156
+     - 17
+     - 17
+
+A held sample start (see Tables and re-steering) ends its scan up to 11 cycles
+later, which the store's closest strobes still allow for (1,536 cycles against
+1,475 at 3 lanes, and 2,176 against 2,116 and 2,167 at 4 and 5 lanes). Closer
+strobes lose or corrupt samples. Run ``figures`` measured the sample
+completion and the scan ends, and showed both limits at each lane count.
+Steady intervals one cycle below the closest strobes gave wrong lobe outputs,
+and intervals at them none. The store held a third sample one cycle below its
+own limit, and none at it, also with the longest hold before every sample
+start. Single intervals of 4 and 13 cycles after the 32nd or 64th strobe of a
+sample, and of 1 to 3 cycles elsewhere, gave wrong lobe outputs, and 14 cycles
+after a decimating strobe none.
 
 Partitions run in lockstep, because every partition reads the same broadcast
 beat and no partition starts work on its own.
@@ -243,7 +297,8 @@ y[j] sits at position j mod 128, in word ``m x 32 + position / 4`` at bits
 ``16 x (position mod 4)`` upwards. Both banks hold the same data. A new sample
 is written with the bit mask only while no scan runs. A sample that completes
 during a scan, or in the beat that starts it, is held in flops and written
-after that scan ends.
+after that scan ends. The flops hold two samples, which the closest strobes
+allow (see Sample schedule).
 
 A scan started at sample strobe 64k therefore reads y[0] to y[k - 2]. The
 sample of age a (age 0 the newest) is ``X[a] = y[k - 2 - a]``, and samples
@@ -422,22 +477,50 @@ Tables and re-steering
 
 The coefficient table, the direction grid and the lobe delays of each
 partition are loaded through the register port. A table access waits in the
-top's 8-entry queue and is sent in a broadcast beat only while no scan runs,
-outside the last strobe interval before a sample strobe, and after the SRAM
-clears have finished. A 64-bit table word is written as two 32-bit halves with
-the SRAM bit mask. A read returns the whole word over the partial bus and the
-register port picks the half. Accesses leave the queue in the order they were
-accepted, so a read after a write to the same word returns the new value.
+top's 8-entry queue, and accesses leave the queue in the order they were
+accepted, so a read after a write to the same word returns the new value. A
+64-bit table word is written as two 32-bit halves with the SRAM bit mask. A
+read returns the whole word over the partial bus and the register port picks
+the half.
+
+Once the SRAM clears have finished, the queue sends its head entry, which
+goes out in the next broadcast beat, in every cycle but these:
+
+* the cycle after a sample strobe at the PDM port, in which the top takes the
+  strobe,
+* the cycles in which a sample start is held,
+* the scan length and 31 cycles from a sample start's beat on.
+
+The next table access after a sample start therefore goes out the scan length
+and 32 beats after the start's beat at the earliest, when the partitions have
+ended the scan. The strobe count does not enter, so the queue keeps sending
+while the strobes stop. While sending is allowed, the queue sends one write or
+steer a cycle, and a read holds it until its word returns 11 cycles later. A
+read takes 13 cycles from its request to ``reg_ack`` when the queue is empty
+and no scan runs. Run ``figures`` measured these cycles and beats.
+
+When a sample strobe is accepted while a table access is still on its way to
+the partitions (a read until its word has returned to the top, a write for
+the 4 beats from its own beat on), the sample start is held until the access
+is done and then broadcast in a beat of its own. Acceptance, overruns and the
+sample count are still decided at the sample strobe. A read sent in the last
+cycle before the top takes the strobe gives the longest hold, its round trip
+of 11 cycles. A held start still reaches the partitions before the sample of
+its strobe completes (see Sample schedule), so the scan reads the same
+samples as without the hold. The interface description (section Where
+requests meet) gives what the hold changes at the ports.
 
 A delay written to the grid or the lobe delays with an integer part above 120
 (bits [15:5] as one number) is stored as 120 with its phase, and sets the
 sticky delay error bit. The top clamps it, so the stored and read-back value is
-the clamped one.
+the clamped one. The bit is set as the clamped write enters the queue, so a
+``STATUS`` read after its ``reg_ack`` shows it.
 
 A write to the steer register queues a lobe apply request with a 4-bit lobe
-mask. When it leaves the queue, its lobes are marked pending, and the next
-accepted sample start carries the pending mask and clears it. Each partition
-then copies the marked lobes' shadow delays to the active ones, and only those.
+mask. A steer write leaves the queue in order, under the same conditions as a
+table access, and its lobes are marked pending then. The next sample start
+that is broadcast carries the pending mask and clears it. Each partition then
+copies the marked lobes' shadow delays to the active ones, and only those.
 A lobe delay write to a lobe with a pending apply waits at the head of the
 queue until that apply has been broadcast, so a lobe never runs with half of
 a later set of delays.

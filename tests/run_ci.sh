@@ -49,6 +49,7 @@ step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top"
 step lanes env BUILD_ROOT="$PWD/$BUILD_ROOT/lanes" SOURCE_PREFIX="$SOURCE/" bash "$SOURCE/tests/lanes_test.sh"
 step inside_checks make inside-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
+step figures python3 tests/figures/run.py --source "$SOURCE" --build "$BUILD_ROOT/figures"
 
 # Partition flow to placement, equivalence and early sign-off
 step check_selftest make check-selftest LEVEL=beam_partition BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
