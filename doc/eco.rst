@@ -1,6 +1,12 @@
 Lobe mute ECO
 =============
 
+This is the record of release 1.6. From release 1.7 on the top is laid out
+afresh from its patched sources, and the patches in ``eco/`` are those
+sources. The ECO's scripts stay in the tree and run at commit d713362, where
+``make LEVEL=rossano_bf ECO=1`` builds them. The folders and commands below
+are those of that commit.
+
 Release 1.6 adds a lobe mute and a new version number to the signed-off top of
 release 1.5. It is made as a functional ECO on release 1.5's routed top
 database, so that every partition, SRAM, pin, bus and clock branch stays where

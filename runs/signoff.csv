@@ -13,19 +13,19 @@ beam_partition,synth_cells,20461
 beam_partition,timed_endpoints,64683
 beam_partition,wire_length_um,2.11064e+06
 rossano_bf,bench_sample_cycles,2880
-rossano_bf,cell_area_um2,627772
+rossano_bf,cell_area_um2,626532
 rossano_bf,core_area_um2,9.95115e+06
 rossano_bf,die_area_um2,9.99886e+06
-rossano_bf,excepted_endpoints,13018
+rossano_bf,excepted_endpoints,13094
 rossano_bf,exceptions,8
-rossano_bf,hold_slack_ns,0.127259
+rossano_bf,hold_slack_ns,0.094405
 rossano_bf,max_delays_ns,20
 rossano_bf,period_ns,7.2338
-rossano_bf,power_mw,164.753
-rossano_bf,setup_slack_ns,0.604144
-rossano_bf,synth_cells,25445
-rossano_bf,timed_endpoints,45126
-rossano_bf,wire_length_um,2.40891e+06
+rossano_bf,power_mw,164.448
+rossano_bf,setup_slack_ns,0.386165
+rossano_bf,synth_cells,25331
+rossano_bf,timed_endpoints,45300
+rossano_bf,wire_length_um,2.42269e+06
 rossano_bf_eco,bench_sample_cycles,2880
 rossano_bf_eco,cell_area_um2,629974
 rossano_bf_eco,core_area_um2,9.95115e+06
