@@ -10,12 +10,13 @@ BUILD_ROOT ?= build
 PYTHON ?= python3
 
 # The top's RTL, model and benches are the locked sources with the patches of eco/ applied. make source writes
-# that copy into the top's folder, and every later step of the top reads it from there.
+# that copy into the top's folder, and every later step of the top reads it from there, by the copy's
+# description with paths from the checkout root.
 PATCHED_LEVELS := rossano_bf
 PATCHES := $(sort $(wildcard eco/*.patch))
 RUN_LEVEL := $(LEVEL)
 SOURCE := $(BUILD_ROOT)/$(LEVEL)/src
-RTL_SOURCE ?= $(if $(filter $(LEVEL),$(PATCHED_LEVELS)),$(SOURCE)/design.json)
+RTL_SOURCE ?= $(if $(filter $(LEVEL),$(PATCHED_LEVELS)),$(SOURCE)/root_design.json)
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk

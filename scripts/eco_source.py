@@ -47,7 +47,9 @@ def main():
             shutil.copytree(case, target)
             say(f"case {case.name}")
 
-    # Point the design description at the copy, and each bench run at the copy's cases
+    # The copy's own description names its files from the copy, so that its scripts run inside it. make and
+    # the sign-off command run from the checkout root, so a second description names them from there, and
+    # points each bench run at the copy's cases.
     design = json.loads((args.out / "design.json").read_text())
     prefix = args.out.as_posix()
     design["files"] = [f"{prefix}/{name}" for name in design["files"]]
@@ -57,7 +59,7 @@ def main():
     bench["data"] = [f"{prefix}/{name}" for name in bench.get("data") or []]
     bench["plusargs"] = [f"{entry} +case_root={prefix}/tests/cases" for entry in bench["plusargs"]]
     design["model"] = f"{prefix}/{design['model']}"
-    (args.out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    (args.out / "root_design.json").write_text(json.dumps(design, indent=2) + "\n")
     say(f"{len(design['files'])} RTL files and {len(bench['files'])} bench files in {args.out}")
     return 0
 

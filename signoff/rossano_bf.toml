@@ -1,6 +1,7 @@
 include = "signoff/rossano_bf.limits.toml"
-# The design description, RTL and benches are the patched copy that make source writes under the top's folder
-design = "$build/src/design.json"
+# The design description, RTL and benches are the patched copy that make source writes under the top's folder,
+# described with paths from the checkout root
+design = "$build/src/root_design.json"
 # The top is about 10 mm2 and 130,000 instances with fill, so every tool gets twice its time
 patience = 2
 

@@ -26,15 +26,11 @@ SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # take the RTL and bench file lists from the design description
-# A patched copy's description names its files from the checkout root, so SOURCE_PREFIX, the copy's folder
-# there, is taken off each name when the bench runs inside the copy.
-mapfile -t SOURCES < <(SOURCE_PREFIX=${SOURCE_PREFIX:-} python3 -c '
+mapfile -t SOURCES < <(python3 -c '
 import json
-import os
-prefix = os.environ["SOURCE_PREFIX"]
 design = json.load(open("design.json"))
 for name in design["files"] + design["bench"]["files"]:
-    print(name[len(prefix):] if prefix and name.startswith(prefix) else name)
+    print(name)
 ')
 if [ ${#SOURCES[@]} -eq 0 ]; then
   echo "no sources found in design.json"

@@ -47,7 +47,7 @@ step partition_bench signoff_step "$OUT/partition_bench.verdict" run signoff/bea
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_partition"
 step top_bench signoff_step "$OUT/top_bench.verdict" run signoff/rossano_bf.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top"
-step lanes env BUILD_ROOT="$PWD/$BUILD_ROOT/lanes" SOURCE_PREFIX="$SOURCE/" bash "$SOURCE/tests/lanes_test.sh"
+step lanes env BUILD_ROOT="$PWD/$BUILD_ROOT/lanes" bash "$SOURCE/tests/lanes_test.sh"
 step inside_checks make inside-checks LEVEL=rossano_bf BUILD_ROOT=$BUILD_ROOT THREADS="$THREADS"
 step figures python3 tests/figures/run.py --source "$SOURCE" --build "$BUILD_ROOT/figures"
 

@@ -302,7 +302,7 @@ def run_command(command, log_path, cpus):
 
 def build(source, lanes, folder, cpus, threads):
     design = json.loads((source / "design.json").read_text())
-    files = design["files"] + design["bench"]["files"]
+    files = [str(source.resolve() / name) for name in design["files"] + design["bench"]["files"]]
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--assert", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-ZERODLY", "-DFUNCTIONAL",
                f"-DROSSANO_LANES={lanes}", "--top-module", "rossano_bf_tb", "-Mdir", str(folder / "obj"),
