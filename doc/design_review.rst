@@ -207,7 +207,10 @@ Lobe mute review
 Release 1.6's change specification (the interface specification, Lobe mute)
 and its ECO plan were reviewed before the patch was written, by a reader who
 had only the interface specification, the plan and the request. Each row is a
-case that failed on them as they stood, and what was done.
+case that failed on them as they stood, and what was done. The checks that
+the table names are those of release 1.6, whose ECO runs at commit d713362.
+From release 1.7 the top is laid out afresh from its patched sources, and the
+mute runs stand in the extra bench of ``rossano_bf``.
 
 .. list-table::
    :header-rows: 1

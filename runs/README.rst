@@ -405,6 +405,25 @@ DRC the detailed router's count.
      - 0
      - 629,974
      - 35,113
+   * - ``q17-trial``
+     - GDS, top PASS; the top laid out afresh from its patched sources with
+       the mended table queue, recorded
+     - +0.386
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 626,532
+     - 34,799
+   * - ``rel14``
+     - GDS, partition PASS, top PASS; whole run of ``d76ccb3``, release 1.7
+     - +0.386
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 626,532
+     - 34,799
 
 ``so-r2`` and ``so-r4`` are whole runs of ``make signoff``; ``runs/closure.rst``
 records them with the trial builds around them. ``rel1`` and ``rel3`` are the
@@ -437,6 +456,11 @@ ECO on the build of release 1.5 and recorded the ECO'd top's sign-off, and
 ``rel13``, the whole run with the ECO, gave release 1.6 its figures with the
 same ECO'd layout: the partition and the ECO'd top SIGNOFF PASS, the whole
 design 164.76 mW and 149,837 standard cells (``runs/rel13.rst``).
+``q17-trial`` laid the top out afresh from its patched sources, with the
+mended table queue, in the working build and recorded its sign-off, and
+``rel14``, the whole run from an empty build, gave release 1.7 its figures
+with the same layouts: both levels SIGNOFF PASS, the whole design 164.45 mW
+and 149,523 standard cells (``runs/rel14.rst``).
 The top's rows give its own figures, with the partition's in
 ``runs/rel3.rst``, ``runs/rel5.rst`` and ``runs/rel7.rst``.
 
