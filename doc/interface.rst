@@ -9,11 +9,12 @@ plan. All ports are synchronous to the rising edge of ``clk`` except
 This page describes release 1.7. Release 1.6 added the lobe mute of
 ``CONTROL`` and reads version 2 in ``ID``. Release 1.7 keeps both, and its
 table queue also sends in the last strobe interval before a sample strobe, so
-table accesses are answered while the strobes stop (see Register port). Its
-ports, registers and ``ID`` are those of release 1.6. Release 1.5 has no mute:
-on it, ``CONTROL`` bits [7:4] read zero and ignore writes, and ``ID`` reads
-version 1. Firmware tells release 1.5 from the later ones by the version
-field of ``ID``.
+table accesses are answered while the strobes stop, except those queued behind
+a lobe delay write that waits for a pending apply (see Register port and Where
+requests meet). Its ports, registers and ``ID`` are those of release 1.6.
+Release 1.5 has no mute: on it, ``CONTROL`` bits [7:4] read zero and ignore
+writes, and ``ID`` reads version 1. Firmware tells release 1.5 from the later
+ones by the version field of ``ID``.
 
 Top ports
 ---------
@@ -109,7 +110,8 @@ accepted. At shorter intervals every sample is still decimated and stored, and
 the sample starts that come too early are dropped as overruns, counted in
 ``OVERRUN_COUNT``. The design plan derives both limits (section Sample
 schedule). The register port keeps working however the strobes run, and also
-while they stop.
+while they stop, except behind a lobe delay write that waits for a pending
+apply (see Where requests meet).
 
 Lobe output
 -----------
@@ -220,9 +222,9 @@ whose start is accepted is acknowledged 1,517 cycles after the request at 3
 lanes (2,157 at 4 lanes, 2,205 at 5). Behind a write that holds that sample's
 start (see Where requests meet), a read presented in that cycle or the next
 waits 2 cycles more, 1,519 cycles (2,159, 2,207). No table access waits
-longer, however the strobes run or stop, except a lobe delay write behind a
-pending apply (see Where requests meet). Run ``figures`` measured the
-latencies of this section.
+longer, however the strobes run or stop, unless it is queued behind a lobe
+delay write that waits for a pending apply (see Where requests meet). Run
+``figures`` measured the latencies of this section.
 
 Registers
 ---------
@@ -406,8 +408,10 @@ Where requests meet
        rises.
    * - Lobe delay write while an apply of that lobe is pending
      - Waits until the apply has been broadcast with the next accepted
-       sample start, however long the strobes stop. Writes to other lobes
-       and tables behind it wait too, since the queue keeps order.
+       sample start, however long the strobes stop. The write itself is
+       acknowledged when it enters the queue. Every access behind it in the
+       queue waits too, since the queue keeps order, and so does every
+       register request behind a waiting read or a full queue.
    * - Sample strobe while a scan runs
      - Dropped and counted as an overrun. The register port and the queue
        keep working.

@@ -494,8 +494,9 @@ goes out in the next broadcast beat, in every cycle but these:
 The next table access after a sample start therefore goes out the scan length
 and 32 beats after the start's beat at the earliest, when the partitions have
 ended the scan. The strobe count does not enter, so the queue keeps sending
-while the strobes stop. While sending is allowed, the queue sends one write or
-steer a cycle, and a read holds it until its word returns 11 cycles later. A
+while the strobes stop, unless a lobe delay write at its head waits for a
+pending apply (see below). While sending is allowed, the queue sends one write
+or steer a cycle, and a read holds it until its word returns 11 cycles later. A
 read takes 13 cycles from its request to ``reg_ack`` when the queue is empty
 and no scan runs. Run ``figures`` measured these cycles and beats.
 
@@ -523,7 +524,10 @@ that is broadcast carries the pending mask and clears it. Each partition then
 copies the marked lobes' shadow delays to the active ones, and only those.
 A lobe delay write to a lobe with a pending apply waits at the head of the
 queue until that apply has been broadcast, so a lobe never runs with half of
-a later set of delays.
+a later set of delays. The apply goes only with an accepted sample start, so
+while the strobes stop, every access behind such a write waits with it, and so
+does every register request behind a waiting read or a full queue. Firmware
+sees a pending apply in ``STEER``.
 
 Reset
 -----
