@@ -134,6 +134,18 @@ frozen, rebuilt, levels, faults``.
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
    SIGNOFF FAIL rossano_bf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
+The top's release run was repeated later with signoff 1.6d on a working build
+whose top and partition DEFs are those of this run (SHA-256 ``165cb3052d94``
+and ``31707ad370d2``), with ``--out build/signoff/rossano_bf.rel15``. It gave
+the same verdict and the same five survivors, and the lock check passed.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   FAIL  mutants      1 of 2 items passed, 1041 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL rossano_bf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
 Placed cells by cause: every added and removed cell of both levels has a
 cause and the logs' counts agree, and the whole design places 149,523 cells,
 1.80 times the specification's estimate of 83,000.
